@@ -25,12 +25,12 @@ function:
 early: $(FLOW_BUILD)/4_1_global_place.odb
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --early $(FLOW_BUILD)/4_1_global_place.odb --out build/signoff-ci/early
 
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # the whole design from a clean checkout, the sign-off run and the project's own checks
 signoff: gds handoff
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D flow=$(FLOW_BUILD) -j $(THREADS) --record || status=1; \
 	$(MAKE) checks EM_SIGNOFF=build/signoff/cleobury_rla || status=1; \
 	exit $$status
 

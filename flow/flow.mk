@@ -134,13 +134,23 @@ $(FLOW_BUILD)/stamps/route: $(FLOW_BUILD)/5_2_groute.odb FORCE
 $(FLOW_BUILD)/5_3_route.odb: $(FLOW_BUILD)/stamps/route
 	$(call run_openroad,$(FLOW_SCRIPTS)/route.tcl,5_3_route)
 
-# repair on extracted parasitics where the routed layout misses, then incremental routing
+# repair on sign-off's extraction of the routed layout, then incremental routing; the timing run
+# fails while the layout misses, so only its parasitics are required
+SIGNOFF ?= signoff
+ECO_SIGNOFF = $(FLOW_BUILD)/signoff_route
+
 $(FLOW_BUILD)/stamps/eco: $(FLOW_BUILD)/5_3_route.odb FORCE
-	$(call hash_stamp,$@,$(FLOW_BUILD)/5_3_route.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/extract_route.tcl $(FLOW_SCRIPTS)/eco.tcl)
+	$(call hash_stamp,$@,$(FLOW_BUILD)/5_3_route.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/eco.tcl)
 
 $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/stamps/eco
-	$(call run_openroad,$(FLOW_SCRIPTS)/extract_route.tcl,5_3_extract)
-	$(call run_openroad,$(FLOW_SCRIPTS)/eco.tcl,5_4_eco)
+	$(SIGNOFF) run signoff/cleobury_rla.toml -D flow=$(FLOW_BUILD) -D stage=5_3_route --only slack -j $(FLOW_THREADS) \
+	  --out $(ECO_SIGNOFF) > $(FLOW_BUILD)/logs/5_3_signoff.log 2>&1 || true
+	@grep -h "setup/\|hold/" $(FLOW_BUILD)/logs/5_3_signoff.log | head -8 || true
+	test -s $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef -a -s $(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	ECO_PARASITICS=$(ECO_SIGNOFF)/parasitics FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) $(OPENROAD_EXE) -no_init -no_splash -threads $(FLOW_THREADS) \
+	  -exit $(FLOW_SCRIPTS)/eco.tcl > $(FLOW_BUILD)/logs/5_4_eco.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/5_4_eco.log; exit 1; }
+	@grep -h "^Stage time\|^routed:\|^router violations" $(FLOW_BUILD)/logs/5_4_eco.log || true
 
 # fill, final database, netlist and parasitics
 $(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/5_4_eco.odb FORCE

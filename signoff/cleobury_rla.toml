@@ -4,10 +4,16 @@ design = "design.json"
 # a flat block of about 45,000 cells and 11 macros: every tool gets four times its default time
 patience = 4
 
+# the flow's folder and the database judged; the post-route repair reads the parasitics of a timing
+# run on its routed database (-D stage=5_3_route)
+[vars]
+flow = "build/flow"
+stage = "6_final"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/$stage.odb"
+gds = "$flow/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"

@@ -106,31 +106,10 @@ foreach inst [sram_instances] {
   set macro_buffer [driver_of [get_nets -of_objects [get_pins [$inst getName]/A_CLK]]]
   set tree_net [input_net $macro_buffer]
   insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins -of_objects $macro_buffer -filter "direction == input"] \
-    -buffer_name [$inst getName]_clock_tap -net_name [$inst getName]_clock_tap
+    -buffer_name [$inst getName]_clock_tap -net_name [$inst getName]_clock_tap_net
   place_beside [driver_of [input_net $macro_buffer]] $tree_net
 }
 estimate_parasitics -placement
-
-# a macro that still leads by less than 0.5 ns moves its buffer one level up the tree
-set moved 0
-foreach item $macro_report {
-  lassign $item inst register_clocks
-  set lead [expr {[mean_arrival $register_clocks] - [get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise]}]
-  if {$lead >= 0.5} continue
-  set buffer [driver_of [input_net [driver_of [get_nets -of_objects [get_pins [$inst getName]/A_CLK]]]]]
-  set cell [driver_of [input_net $buffer]]
-  if {[llength $cell] != 1 || ![get_property [get_lib_cells -of_objects $cell] is_buffer]} continue
-  set parent [input_net $cell]
-  if {[llength [get_pins -of_objects $parent -filter "direction == input"]] >= 8} continue
-  set buffer_input [[sta::sta_to_db_inst $buffer] findITerm A]
-  $buffer_input disconnect
-  $buffer_input connect [sta::sta_to_db_net $parent]
-  place_beside $buffer $parent
-  incr moved
-}
-if {$moved} {
-  estimate_parasitics -placement
-}
 
 # leaves over the fanout limit, and long clock wires
 split_clock_leaves
@@ -172,7 +151,7 @@ proc repeat_clock_wires {reach} {
         set x [expr {($x0 + ($x1 - $x0) * $k / ($count + 1.0)) / $dbu}]
         set y [expr {($y0 + ($y1 - $y0) * $k / ($count + 1.0)) / $dbu}]
         set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $target -location [list $x $y] \
-          -buffer_name clock_repeater -net_name clock_repeater]
+          -buffer_name clock_repeater -net_name clock_repeater_net]
         set target [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $target] -filter "direction == output"]] -filter "direction == input"]
         incr repeated
       }
@@ -182,6 +161,34 @@ proc repeat_clock_wires {reach} {
 }
 repeat_clock_wires 300.0
 estimate_parasitics -placement
+
+# a macro that still leads by less than 0.5 ns, with the repeaters in, moves its tap up the tree a
+# level at a time, at most three, since the repeaters on a long tap net eat up to 0.3 ns of the lead
+set moved 0
+for {set round 0} {$round < 3} {incr round} {
+  set moved_now 0
+  foreach item $macro_report {
+    lassign $item inst register_clocks
+    set lead [expr {[mean_arrival $register_clocks] - [get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise]}]
+    if {$lead >= 0.5} continue
+    set buffer [get_cells [$inst getName]_clock_tap*]
+    set cell [driver_of [input_net $buffer]]
+    if {[llength $cell] != 1 || ![get_property [get_lib_cells -of_objects $cell] is_buffer]} continue
+    set parent [input_net $cell]
+    if {[llength [get_pins -of_objects $parent -filter "direction == input"]] >= 8} continue
+    set buffer_input [[sta::sta_to_db_inst $buffer] findITerm A]
+    $buffer_input disconnect
+    $buffer_input connect [sta::sta_to_db_net $parent]
+    place_beside $buffer $parent
+    incr moved_now
+  }
+  if {!$moved_now} break
+  incr moved $moved_now
+  estimate_parasitics -placement
+  repeat_clock_wires 300.0
+  estimate_parasitics -placement
+}
+puts "macro taps moved up: $moved"
 
 # the tree balances a gate's registers against the free ones, so the gate itself is clocked ahead of
 # them by its own delay and its branch; a gate whose enable misses gets its clock a buffer later,
@@ -199,7 +206,7 @@ for {set round 0} {$round < 3} {incr round} {
       }
     }
     if {$launch < 0.4} continue
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name/CLK] -buffer_name clock_skew -net_name clock_skew
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name/CLK] -buffer_name clock_skew -net_name clock_skew_net
     incr moved
   }
   if {!$moved} break
@@ -215,7 +222,7 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -hold -hold_margin 0.05 -repair_tns 100 -max_passes 10
 repair_shift_hold -placement
-mend_macro_hold
+mend_macro_hold -placement
 estimate_parasitics -placement
 global_connect
 detailed_placement

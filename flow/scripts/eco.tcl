@@ -3,17 +3,12 @@ set ::clock_tree_built 1
 open_stage $flow_build/5_3_route.odb
 free_scan_enable
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-
-# a net named like an instance reads in spef as that instance's pin, so it takes a suffix
 set block [ord::get_db_block]
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename [$net getName]_net
-  }
-}
 
-# extracted timing of the routed layout
-read_spef $flow_build/5_3_route.spef
+# sign-off's own extraction of the routed layout, since the flow's reads up to 0.4 ns optimistic
+set parasitics $::env(ECO_PARASITICS)
+read_spef -corner slow $parasitics/slow_1p08V_125C.spef
+read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
 
 # functional slack with scan_en held as sign-off holds it, then shift hold
 proc slack_summary {} {
@@ -29,91 +24,63 @@ proc slack_summary {} {
   return $summary
 }
 
-lassign [slack_summary] setup total hold shift_hold
-puts "routed: wns $setup tns $total hold $hold shift hold $shift_hold"
-set violations [sta::max_slew_violation_count]
-set violations [expr {$violations + [sta::max_capacitance_violation_count]}]
-puts "routed: slew and capacitance violations $violations"
+proc electrical_misses {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
 
-if {$setup < 0.0 || $hold < 0.0 || $shift_hold < 0.0 || $violations > 0} {
-  # where each instance stood and how many pins each net had, to find what the repair touched
+lassign [slack_summary] setup total hold shift_hold
+set misses [electrical_misses]
+puts "routed: wns $setup tns $total hold $hold shift hold $shift_hold electrical $misses"
+
+if {$setup < 0.0 || $hold < 0.0 || $shift_hold < 0.0 || $misses > 0} {
+  # what each instance was and where it stood
   set before_insts {}
   foreach inst [$block getInsts] {
     dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
-  set before_nets {}
-  foreach net [$block getNets] {
-    dict set before_nets [$net getName] [llength [$net getITerms]]
-  }
 
-  # series chains of rebuffer cells from earlier repair passes come out first, since one chain of
-  # forty on a divider path cost 4.5 ns at global route; only a buffer that drives nothing but the
-  # next one counts, so buffer trees stay, and remove_buffers with no names would strip every buffer
-  set chained {}
-  foreach cell [get_cells -quiet rebuffer*] {
-    set loads [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] -filter "direction == input"]]
-    if {[llength $loads] == 1 && [string match rebuffer* [get_full_name $loads]]} {
-      lappend chained [get_full_name $cell] [get_full_name $loads]
-    }
-  }
-  set chained [lsort -unique $chained]
-  puts "rebuffer cells in chains: [llength $chained]"
-  if {[llength $chained]} {
-    set merged {}
-    foreach name $chained {
-      foreach pin [get_pins -of_objects [get_cells $name]] {
-        lappend merged [get_full_name [get_nets -of_objects $pin]]
-      }
-    }
-    remove_buffers {*}$chained
-    foreach name [lsort -unique $merged] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-
+  # functional repair with scan_en held at 0 as sign-off holds it, since a free scan_en read up to
+  # 27 ns of negative slack at the scan-enable pins on the extracted parasitics; shift hold after that
   global_route -start_incremental
-
+  set_case_analysis 0 [get_ports scan_en]
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -hold -hold_margin 0.03 -repair_tns 100 -skip_last_gasp -max_passes 5
+  free_scan_enable
   read_sdc constraints/shift.sdc
   repair_timing -hold -hold_margin 0.03 -skip_last_gasp
   read_sdc $func_sdc
-  unset_input_delay [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_en]
+  mend_macro_hold ""
   free_scan_enable
-  mend_macro_hold
-  detailed_placement
-  check_placement -verbose
 
-  # the router keeps the old wires of a net whose pins moved, so those are cleared first
-  set touched {}
+  # only new and resized cells move, so that the rest keeps its wires
+  set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[dict exists $before_nets $name] && [dict get $before_nets $name] == [llength [$net getITerms]]} continue
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set touched $name $net
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
+  check_placement -verbose
+
+  # every signal wire is cleared and routed again on the kept guides, since an incremental detailed
+  # route left thousands of violations around the new cells and stopped at a pin without access point
   set cleared 0
-  dict for {name net} $touched {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
       incr cleared
     }
   }
-  puts "nets rerouted after repair: [dict size $touched], wires cleared: $cleared"
+  puts "wires cleared: $cleared"
 
   global_route -end_incremental -congestion_report_file $flow_build/reports/5_4_congestion.rpt
   global_connect
@@ -125,15 +92,5 @@ if {$setup < 0.0 || $hold < 0.0 || $shift_hold < 0.0 || $violations > 0} {
   }
   global_connect
   puts "router violations [drt::detailed_route_num_drvs]"
-  finish_stage $flow_build/5_4_eco.odb
-
-  # extraction after the database is written
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $flow_build/5_4_eco.spef
-  read_spef $flow_build/5_4_eco.spef
-  lassign [slack_summary] setup total hold shift_hold
-  puts "after repair: wns $setup tns $total hold $hold shift hold $shift_hold"
-} else {
-  finish_stage $flow_build/5_4_eco.odb
 }
+finish_stage $flow_build/5_4_eco.odb

@@ -37,6 +37,11 @@ proc open_stage {odb} {
   read_db $odb
   read_sdc $func_sdc
   source $platform_dir/setRC.tcl
+
+  # the platform's via resistances are a tenth of the technology LEF's, which sign-off extracts with
+  foreach {layer ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0} {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+  }
   set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
 }
 
@@ -136,41 +141,74 @@ proc clock_sinks {net} {
   return $found
 }
 
-# hold misses that repair leaves at macro inputs get a delay cell at the pin, where setup has room
-proc mend_macro_hold {} {
+# hold misses that repair leaves at macro inputs get delay cells at the pin, where setup has room,
+# one a round and at most four, since a late macro clock can need 0.5 ns at the fast corner
+proc mend_macro_hold {parasitics} {
   set mended 0
-  foreach inst [sram_instances] {
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
-      if {[get_property $pin is_clock]} continue
-      set hold [get_property $pin slack_min]
-      set setup [get_property $pin slack_max]
-      if {$hold eq "" || $hold >= 0.05 || $setup eq "" || $setup < 1.0} continue
-      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -buffer_name hold_delay -net_name hold_delay
-      incr mended
+  for {set round 0} {$round < 4} {incr round} {
+    set mended_now 0
+    foreach inst [sram_instances] {
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        if {[get_property $pin is_clock]} continue
+        set hold [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        if {$hold eq "" || $hold >= 0.05 || $setup eq "" || $setup < 1.0} continue
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -buffer_name hold_delay -net_name hold_delay_net
+        incr mended_now
+      }
+    }
+    if {!$mended_now} break
+    incr mended $mended_now
+    if {$parasitics ne ""} {
+      estimate_parasitics $parasitics
     }
   }
-  puts "macro input pins given a delay cell: $mended"
+  puts "delay cells at macro input pins: $mended"
   return $mended
 }
 
-# a clock net with more loads than the liberty fanout limit of 8 is split by buffers at its loads
+# every net of the clock trees, found upwards from the registers, macros and clock gates through
+# the tree's buffers
+proc clock_tree_nets {} {
+  set sinks [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"]
+  foreach inst [sram_instances] {
+    lappend sinks [get_pins [$inst getName]/A_CLK]
+  }
+  foreach gate [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1"] {
+    lappend sinks [get_pins [get_full_name $gate]/CLK]
+  }
+  set nets {}
+  foreach pin $sinks {
+    set net [get_nets -of_objects $pin]
+    while {[llength $net] == 1} {
+      set name [get_full_name $net]
+      if {[dict exists $nets $name]} break
+      dict set nets $name $net
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} break
+      set cell [get_cells -of_objects $driver]
+      if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} break
+      set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+  }
+  return [dict values $nets]
+}
+
+# a clock net with more loads than the liberty fanout limit of 8, leaf or trunk (the tree builder
+# gives a gated clock's root up to 32 buffers), is split by buffers at its loads
 proc split_clock_leaves {} {
   set split 0
-  set seen {}
-  foreach sink [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
-    set net [get_nets -of_objects $sink]
-    set name [get_full_name $net]
-    if {[dict exists $seen $name]} continue
-    dict set seen $name 1
+  foreach net [clock_tree_nets] {
     set loads [get_pins -of_objects $net -filter "direction == input"]
     if {[llength $loads] <= 8} continue
-    puts "clock net $name has [llength $loads] loads"
+    puts "clock net [get_full_name $net] has [llength $loads] loads"
     set loads [lsort -command compare_x $loads]
     for {set i 0} {$i < [llength $loads]} {incr i 8} {
-      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lrange $loads $i [expr {$i + 7}]] -buffer_name clock_split -net_name clock_split
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lrange $loads $i [expr {$i + 7}]] -buffer_name clock_split -net_name clock_split_net
     }
     incr split
   }
+  puts "clock nets split: $split"
   return $split
 }
 
@@ -178,4 +216,45 @@ proc compare_x {a b} {
   set x_a [lindex [[sta::sta_to_db_pin $a] getAvgXY] 1]
   set x_b [lindex [[sta::sta_to_db_pin $b] getAvgXY] 1]
   return [expr {$x_a < $x_b ? -1 : ($x_a > $x_b ? 1 : 0)}]
+}
+
+# series chains of four or more rebuffer cells that repair strings on a side path, each cell driving
+# nothing but the next; buffer trees stay, and remove_buffers is never called without names, since
+# then it strips every buffer, the clock trees too
+proc rebuffer_load {cell} {
+  set loads [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]] -filter "direction == input"]]
+  if {[llength $loads] == 1 && [string match rebuffer* [get_full_name $loads]]} {
+    return $loads
+  }
+  return {}
+}
+
+proc remove_rebuffer_chains {} {
+  set next {}
+  set fed {}
+  foreach cell [get_cells -quiet rebuffer*] {
+    set load [rebuffer_load $cell]
+    if {[llength $load]} {
+      dict set next [get_full_name $cell] [get_full_name $load]
+      dict set fed [get_full_name $load] 1
+    }
+  }
+  set chained {}
+  dict for {head load} $next {
+    if {[dict exists $fed $head]} continue
+    set chain [list $head]
+    set name $head
+    while {[dict exists $next $name]} {
+      set name [dict get $next $name]
+      lappend chain $name
+    }
+    if {[llength $chain] >= 4} {
+      set chained [concat $chained $chain]
+    }
+  }
+  puts "rebuffer cells in chains of four or more: [llength $chained]"
+  if {[llength $chained]} {
+    remove_buffers {*}$chained
+  }
+  return [llength $chained]
 }

@@ -3,6 +3,14 @@ set ::clock_tree_built 1
 open_stage $flow_build/5_1_cts.odb
 free_scan_enable
 
+# series chains of rebuffer cells that repair after the tree strung on side paths go before routing,
+# since removing a buffer inside an incremental global route crashes the router
+if {[remove_rebuffer_chains]} {
+  estimate_parasitics -placement
+  repair_design -slew_margin 20 -cap_margin 20
+  detailed_placement
+}
+
 # decap where the grid droops most, placed now so that the router sees it
 # capacitances are estimates from the gate area, in pF
 analyze_power_grid -net VDD -corner slow
@@ -25,7 +33,7 @@ if {[sta::worst_slack_cmd max] < 0.0 || [sta::worst_slack_cmd min] < 0.0 || [shi
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -hold -hold_margin 0.05 -repair_tns 100 -skip_last_gasp -max_passes 5
   repair_shift_hold -global_routing
-  mend_macro_hold
+  mend_macro_hold -global_routing
   detailed_placement
   global_route -end_incremental -congestion_report_file $flow_build/reports/5_2_congestion_repair.rpt
   estimate_parasitics -global_routing

@@ -23,14 +23,15 @@ add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
 # its spacing to the topvia1 landings of both nets' via stacks
 add_pdn_stripe -grid core_grid -layer Metal5 -width 1.0 -pitch [expr {16 * 7.56}] -offset [expr {10 * 3.78 + 1.89 - 0.5}]
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset 15.0
-# six cuts a level keep a rail's share under the via current limit, and the narrower stacks leave
-# half of the metal2 and metal4 tracks under each strap free
+# six cuts a level leave half of the metal2 and metal4 tracks under each strap free; the stacks
+# beside rows of clock buffers are over the via current limit all the same (see the grid document)
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 6
 add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 
 # srams: metal5 across the metal4 supply pins, dense enough for the via count
 define_pdn_grid -name sram_grid -macro -cells $sram_masters -voltage_domains CORE -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
-add_pdn_stripe -grid sram_grid -layer Metal5 -width 2.0 -pitch 20.0 -offset 3.0
+# 3 um takes three rows of topvia1 cuts at each topmetal1 strap, for the current of the macros
+add_pdn_stripe -grid sram_grid -layer Metal5 -width 3.0 -pitch 20.0 -offset 3.0
 add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
