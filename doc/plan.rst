@@ -429,6 +429,28 @@ derivation with the planning estimate of about 555,000 um2 of cells.
    * - mean cell density outside the macros
      - 30%
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit f17f431. Its synthesis gives 594,846 um2 of
+standard cells without the ABC buffers, which with the macros sets the outline
+below at the starting utilization of 56.14%. A later RTL change needs a reason
+from a report, a review finding or a failing test, and the outline stays.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - die
+     - 2,270.88 x 1,419.30 um
+   * - die area
+     - 3,223,060 um2 (3.22 mm2)
+   * - core
+     - 2,230.56 x 1,375.92 um, at (20.16, 22.68)
+   * - core area
+     - 3,069,072 um2
+
 The SRAMs are strips with all signal pins on one long edge, and they block
 Metal1 to Metal4. They stand in three horizontal macro strips, so that every
 pin edge faces a logic band.
