@@ -17,7 +17,7 @@ pdk = os.environ.get("PDK_ROOT")
 if not pdk:
     fail("PDK_ROOT is not set")
 layer_map = os.path.join(pdk, "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp")
-gds = os.environ.get("TM2_GDS", "build/flow/6_final.gds")
+gds = os.environ.get("TM2_GDS", os.path.join(os.environ.get("FLOW_BUILD", "build/flow"), "6_final.gds"))
 for path in (layer_map, gds):
     if not os.path.isfile(path):
         fail(f"{path} not found")
