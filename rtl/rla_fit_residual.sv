@@ -57,6 +57,7 @@ module rla_fit_residual (
   logic signed [40:0] fit_q;
   logic signed [39:0] diff_q;
   logic signed [39:0] second;
+  logic signed [39:0] second_q;
   logic signed [25:0] residual_wide;
   logic               clamp_high;
   logic               clamp_low;
@@ -162,13 +163,16 @@ module rla_fit_residual (
     .gclk    (gclk_fit)
   );
 
+  // the second difference is registered a cycle ahead of its use, which holds because read_segment
+  // moves to the next segment two cycles before its first sample and keeps still within a segment
   always_ff @(posedge gclk_fit) begin
+    second_q <= second;
     if (fit_load) begin
       fit_q  <= read_f;
       diff_q <= read_e;
     end else begin
       fit_q  <= fit_q - 41'(diff_q);
-      diff_q <= diff_q - second;
+      diff_q <= diff_q - second_q;
     end
   end
 

@@ -192,7 +192,8 @@ puts "macro taps moved up: $moved"
 
 # the tree balances a gate's registers against the free ones, so the gate itself is clocked ahead of
 # them by its own delay and its branch; a gate whose enable misses gets its clock a buffer later,
-# up to three times, while the registers behind it keep the slack to launch that much later
+# up to three times, while the registers behind it keep 1 ns of slack to launch that much later,
+# since on run R3 such a launch path lost 1.6 ns or more to routing and missed by 1.24 ns
 set skewed 0
 for {set round 0} {$round < 3} {incr round} {
   set moved 0
@@ -205,7 +206,7 @@ for {set round 0} {$round < 3} {incr round} {
         set launch [expr {min($launch, [get_property $pin slack_max])}]
       }
     }
-    if {$launch < 0.4} continue
+    if {$launch < 1.0} continue
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name/CLK] -buffer_name clock_skew -net_name clock_skew_net
     incr moved
   }
