@@ -36,9 +36,9 @@ Layers
    * - Metal5
      - straps over each SRAM
      - horizontal
-     - 2.0 um
+     - 3.0 um
      - 20 um
-     - centred 3 um inside the macro's edge, VDD and VSS alternating, across
+     - centred 3 um above the macro's south edge, VDD and VSS alternating, across
        the macro
    * - TopMetal1
      - straps over logic and macros
@@ -76,10 +76,12 @@ Vias
      - Cuts at each crossing
    * - Metal1 rail to TopMetal1 strap (too few cuts, see Budgets)
      - stacked Via1 to Via4 arrays of 1 x 6, TopVia1 array of 1 x 5
-   * - Metal5 strap to TopMetal1 strap
+   * - Metal5 strap over the logic to TopMetal1 strap
      - TopVia1 array of 1 x 5
+   * - Metal5 strap over an SRAM to TopMetal1 strap
+     - TopVia1 array of 3 x 5
    * - SRAM Metal4 pin to Metal5 strap
-     - Via4 arrays of 4 x 6
+     - Via4 arrays of 6 x 6
 
 With the 10 um strap pitch that was first planned, a 512x64 macro got about
 31,000 Via4 cuts and 1,200 TopVia1 cuts per net; the 20 um pitch of the flow
@@ -157,10 +159,39 @@ hands out 17 mA over 368 um drops about 6.6 mV, so a cell at the far end of a
 strap sees about 13 mV (planned), against 24 mV. Sign-off measured 0.54% (VDD)
 and 0.64% (VSS) at 61.4 mW on run R1, 0.80% at 1.25 times that power.
 
-The via stacks below the straps do not meet the current limit. Each serves
-60 um of rail through one row of six cuts, and on a probe route of the placed
-design (35.7 mW) the project's electromigration check read the worst Via1 to
-Via4 stacks at 231% (VDD) and 171% (VSS) of 70% of the limit at 1.25 times the
-power. The grid needs more cuts, or more straps, between TopMetal1 and the
-rails. Both take routing tracks on Metal2 to Metal4, which the flow must then
-give back elsewhere.
+The via stacks below the straps do not meet the current limit. The worst
+stacks carry the local load of clock repeaters, which the clock-tree stage
+lines up in the first row beside the SRAM pin edges (80 of them, drawing
+1.62 mA, along one rail pair at y = 915 to 919 um). A probe of the clock-tree
+database routed globally and with one detailed-route pass, at 64.5 mW from
+the workload, gave these figures against 70% of the limit at 1.25 times the
+power:
+
+.. list-table:: Grid variants on the probe
+   :header-rows: 1
+
+   * - Variant
+     - Via1 to Via4 stacks, VDD / VSS
+     - TopVia1, VDD / VSS
+     - Metal2 resources, global-route overflow
+   * - six cuts a level, 2 um SRAM straps
+     - 524% / 401%
+     - 182% / 191%
+     - 179,433, none
+   * - twelve cuts a level, 3 um SRAM straps
+     - 289% / 224%
+     - 86% / 96%
+     - 163,318, overflow 14
+   * - as above, with 2.1 um Metal5 straps at 60.48 um over the logic
+     - 305% / 231%
+     - 84% / 94%
+     - 163,318, overflow 6
+
+Denser Metal5 straps lowered the current that the stacks west of x = 377 um
+pass between the unfed VSS straps and the rails by only 13%. A TopMetal1 pitch
+of 30 um took 28% of the Metal2 tracks and did not finish global routing. The
+flow takes the 3 um SRAM straps, which bring TopVia1 under the limit, and keeps
+six cuts a level, because twelve left global-route overflow on the probe. The
+repeater rows would need about five times the cuts of the twelve-cut stacks,
+so the remedy lies in the clock tree, by spreading the repeaters over several
+rows, and it is not yet in the flow.

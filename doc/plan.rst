@@ -432,10 +432,14 @@ derivation with the planning estimate of about 555,000 um2 of cells.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit f17f431. Its synthesis gives 594,846 um2 of
-standard cells without the ABC buffers, which with the macros sets the outline
-below at the starting utilization of 56.14%. A later RTL change needs a reason
-from a report, a review finding or a failing test, and the outline stays.
+The RTL is frozen at commit c49375d. Its last change registers the residual
+pass's second difference a cycle ahead, because sign-off timing of a routed
+layout missed setup by 0.83 ns on two 40-bit carry chains in series. Its
+synthesis gives 598,710 um2 of standard cells without the ABC buffers, which
+with the macros sets the outline below at a starting utilization of 56.21%.
+The floorplan script derives the outline from the synthesized area. A later
+RTL change needs a reason from a report, a review finding or a failing test,
+and keeps this outline.
 
 .. list-table:: Outline at RTL freeze
    :header-rows: 1
@@ -443,13 +447,13 @@ from a report, a review finding or a failing test, and the outline stays.
    * - Quantity
      - Value
    * - die
-     - 2,270.88 x 1,419.30 um
+     - 2,273.36 x 1,420.85 um
    * - die area
-     - 3,223,060 um2 (3.22 mm2)
+     - 3,230,104 um2 (3.23 mm2)
    * - core
-     - 2,230.56 x 1,375.92 um, at (20.16, 22.68)
+     - 2,232.96 x 1,375.92 um, at (20.16, 22.68)
    * - core area
-     - 3,069,072 um2
+     - 3,072,374 um2
 
 The SRAMs are strips with all signal pins on one long edge, and they block
 Metal1 to Metal4. They stand in three horizontal macro strips, so that every
