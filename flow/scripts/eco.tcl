@@ -42,8 +42,10 @@ if {$setup < 0.0 || $hold < 0.0 || $shift_hold < 0.0 || $misses > 0} {
   # functional repair with scan_en held at 0 as sign-off holds it, since a free scan_en read up to
   # 27 ns of negative slack at the scan-enable pins on the extracted parasitics; shift hold after that
   global_route -start_incremental
+  # wide margins, since the repaired nets are read with wire-load estimates until they are routed
+  # again, and run R3 came out with 18 capacitance pins over after margins of 10%
   set_case_analysis 0 [get_ports scan_en]
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 30 -cap_margin 30
   repair_timing -setup -hold -hold_margin 0.03 -repair_tns 100 -skip_last_gasp -max_passes 5
   free_scan_enable
   read_sdc constraints/shift.sdc
@@ -51,6 +53,9 @@ if {$setup < 0.0 || $hold < 0.0 || $shift_hold < 0.0 || $misses > 0} {
   read_sdc $func_sdc
   set_case_analysis 0 [get_ports scan_en]
   mend_macro_hold ""
+
+  # the delay cells drive the macro pins slowly, and broke their 0.595 ns transition limit on run R3
+  repair_design -slew_margin 30 -cap_margin 30
   free_scan_enable
 
   # only new and resized cells move, so that the rest keeps its wires
