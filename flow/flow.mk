@@ -108,7 +108,7 @@ HANDOFF_DIR ?= build/handoff
 .PHONY: cts route eco final gds handoff
 cts: $(FLOW_BUILD)/5_1_cts.odb
 route: $(FLOW_BUILD)/5_3_route.odb
-eco: $(FLOW_BUILD)/5_4_eco.odb
+eco: $(FLOW_BUILD)/5_5_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 handoff: $(HANDOFF_DIR)/stamp
@@ -134,27 +134,39 @@ $(FLOW_BUILD)/stamps/route: $(FLOW_BUILD)/5_2_groute.odb FORCE
 $(FLOW_BUILD)/5_3_route.odb: $(FLOW_BUILD)/stamps/route
 	$(call run_openroad,$(FLOW_SCRIPTS)/route.tcl,5_3_route)
 
-# repair on sign-off's extraction of the routed layout, then incremental routing; the timing run
-# fails while the layout misses, so only its parasitics are required
+# repair on sign-off's extraction of the routed layout, then routing again, in two rounds; the timing
+# run fails while the layout misses, so only its parasitics are required
 SIGNOFF ?= signoff
-ECO_SIGNOFF = $(FLOW_BUILD)/signoff_route
+
+# repair round: input stage, output stage
+define run_eco
+	$(SIGNOFF) run signoff/cleobury_rla.toml -D flow=$(FLOW_BUILD) -D stage=$(1) --only slack -j $(FLOW_THREADS) \
+	  --out $(FLOW_BUILD)/signoff_$(1) > $(FLOW_BUILD)/logs/$(1)_signoff.log 2>&1 || true
+	@grep -h "fail setup/\|fail hold/" $(FLOW_BUILD)/logs/$(1)_signoff.log | cut -c1-160 || true
+	test -s $(FLOW_BUILD)/signoff_$(1)/parasitics/slow_1p08V_125C.spef -a -s $(FLOW_BUILD)/signoff_$(1)/parasitics/fast_1p32V_m40C.spef
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_PARASITICS=$(FLOW_BUILD)/signoff_$(1)/parasitics FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) \
+	  $(OPENROAD_EXE) -no_init -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_SCRIPTS)/eco.tcl > $(FLOW_BUILD)/logs/$(2).log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/$(2).log; exit 1; }
+	@grep -h "^Stage time\|^routed:\|^router violations" $(FLOW_BUILD)/logs/$(2).log || true
+endef
 
 $(FLOW_BUILD)/stamps/eco: $(FLOW_BUILD)/5_3_route.odb FORCE
 	$(call hash_stamp,$@,$(FLOW_BUILD)/5_3_route.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/eco.tcl)
 
 $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/stamps/eco
-	$(SIGNOFF) run signoff/cleobury_rla.toml -D flow=$(FLOW_BUILD) -D stage=5_3_route --only slack -j $(FLOW_THREADS) \
-	  --out $(ECO_SIGNOFF) > $(FLOW_BUILD)/logs/5_3_signoff.log 2>&1 || true
-	@grep -h "setup/\|hold/" $(FLOW_BUILD)/logs/5_3_signoff.log | head -8 || true
-	test -s $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef -a -s $(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
-	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
-	ECO_PARASITICS=$(ECO_SIGNOFF)/parasitics FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) $(OPENROAD_EXE) -no_init -no_splash -threads $(FLOW_THREADS) \
-	  -exit $(FLOW_SCRIPTS)/eco.tcl > $(FLOW_BUILD)/logs/5_4_eco.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/5_4_eco.log; exit 1; }
-	@grep -h "^Stage time\|^routed:\|^router violations" $(FLOW_BUILD)/logs/5_4_eco.log || true
+	$(call run_eco,5_3_route,5_4_eco)
+
+# the second round reads the wires and cells of the first, which the first read only as estimates
+$(FLOW_BUILD)/stamps/eco2: $(FLOW_BUILD)/5_4_eco.odb FORCE
+	$(call hash_stamp,$@,$(FLOW_BUILD)/5_4_eco.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/eco.tcl)
+
+$(FLOW_BUILD)/5_5_eco.odb: $(FLOW_BUILD)/stamps/eco2
+	$(call run_eco,5_4_eco,5_5_eco)
 
 # fill, final database, netlist and parasitics
-$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/5_4_eco.odb FORCE
-	$(call hash_stamp,$@,$(FLOW_BUILD)/5_4_eco.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/finish.tcl)
+$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/5_5_eco.odb FORCE
+	$(call hash_stamp,$@,$(FLOW_BUILD)/5_5_eco.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/finish.tcl)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/stamps/final
 	$(call run_openroad,$(FLOW_SCRIPTS)/finish.tcl,6_final)

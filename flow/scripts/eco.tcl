@@ -1,6 +1,8 @@
 source flow/scripts/flow_setup.tcl
 set ::clock_tree_built 1
-open_stage $flow_build/5_3_route.odb
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_3_route"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_4_eco"}]
+open_stage $flow_build/$eco_input.odb
 free_scan_enable
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set block [ord::get_db_block]
@@ -87,15 +89,18 @@ if {$setup < 0.0 || $hold < 0.0 || $shift_hold < 0.0 || $misses > 0} {
   }
   puts "wires cleared: $cleared"
 
-  global_route -end_incremental -congestion_report_file $flow_build/reports/5_4_congestion.rpt
+  global_route -end_incremental -congestion_report_file $flow_build/reports/${eco_output}_congestion.rpt
   global_connect
-  detailed_route -output_drc $flow_build/reports/5_4_route_drc.rpt -droute_end_iter 40 -verbose 1
-  if {[check_antennas -report_file $flow_build/reports/5_4_antenna.rpt]} {
-    repair_antennas sg13g2_antennanp -iterations 3
-    detailed_route -output_drc $flow_build/reports/5_4_route_drc.rpt -droute_end_iter 40 -verbose 1
-    check_antennas -report_file $flow_build/reports/5_4_antenna.rpt
+  detailed_route -output_drc $flow_build/reports/${eco_output}_route_drc.rpt -droute_end_iter 40 -verbose 1
+
+  # antennas, with margin and up to three rounds, since one round on run R4 left a net at a ratio of
+  # 298 against 200 in sign-off's check
+  for {set round 0} {$round < 3} {incr round} {
+    if {![check_antennas -report_file $flow_build/reports/${eco_output}_antenna.rpt]} break
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+    detailed_route -output_drc $flow_build/reports/${eco_output}_route_drc.rpt -droute_end_iter 40 -verbose 1
   }
   global_connect
   puts "router violations [drt::detailed_route_num_drvs]"
 }
-finish_stage $flow_build/5_4_eco.odb
+finish_stage $flow_build/$eco_output.odb
