@@ -96,7 +96,8 @@ run that covers the row, or says pending where no test exists yet.
        obstructions sit 0.05 um apart against a 0.21 um spacing rule.
      - moderate
      - The halves stand at least 2 um apart.
-     - pending (DRC of the routed layout)
+     - run R4: sign-off DRC of the GDS, with the halves 2 um apart, finds no
+       violation (runs/r4_r5_signoff.rst)
    * - 11
      - Two macro groups of 1,617.76 um in a span of 1,650 um leave a vertical
        channel of 32 um, less with halos, for all the traffic between the two
@@ -104,7 +105,8 @@ run that covers the row, or says pending where no test exists yet.
      - moderate
      - The west column narrows to about 280 um and the channel widens to
        about 90 um.
-     - pending (global route)
+     - run R4: the channel is 95.5 um and global routing ends with no
+       overflow on any layer (runs/r4_r5_signoff.rst)
    * - 12
      - A minimum reset of 16 host cycles (160 ns) is shorter than the front
        end and its synchronizer (161 to 178 ns).
@@ -123,7 +125,9 @@ run that covers the row, or says pending where no test exists yet.
        cut area, a factor of 28 apart on Via1 to Via4.
      - moderate
      - The stricter reading, per um2 of cut area, is used and stated.
-     - pending (electromigration report)
+     - the project's electromigration check states the per-um2 reading and
+       applies it on runs R4 and R5 (runs/r4_r5_signoff.rst); the rail via
+       stacks fail it
    * - 15
      - A registered m_axis_tready reacts to a stall one cycle late, so the
        output either repeats a word that was taken or moves on from one that

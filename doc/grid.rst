@@ -156,8 +156,8 @@ um2 of cut area. At the planned 85 mA per net the even share of a feed point is
 carry it with room to spare. A strap fed at one end that draws its share of
 2.3 mA evenly over the core height drops about 6.6 mV, and a collector that
 hands out 17 mA over 368 um drops about 6.6 mV, so a cell at the far end of a
-strap sees about 13 mV (planned), against 24 mV. Sign-off measured 0.54% (VDD)
-and 0.64% (VSS) at 61.4 mW on run R1, 0.80% at 1.25 times that power.
+strap sees about 13 mV (planned), against 24 mV. Sign-off measured 0.52% (VDD)
+and 0.64% (VSS) at 63.9 mW on run R5, 0.80% at 1.25 times that power.
 
 The via stacks below the straps do not meet the current limit. The worst
 stacks carry the local load of clock repeaters, which the clock-tree stage
@@ -194,4 +194,6 @@ flow takes the 3 um SRAM straps, which bring TopVia1 under the limit, and keeps
 six cuts a level, because twelve left global-route overflow on the probe. The
 repeater rows would need about five times the cuts of the twelve-cut stacks,
 so the remedy lies in the clock tree, by spreading the repeaters over several
-rows, and it is not yet in the flow.
+rows, and it is not yet in the flow. On run R5's sign-off the check reads the
+stacks at 411% (VDD) and 334% (VSS), one VDD rail segment in a repeater row at
+103%, and TopVia1 at 86% (VDD) and 97% (VSS).

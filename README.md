@@ -8,69 +8,97 @@ ramp, averages the residual across ramps, transforms one ramp's residual in ever
 twelve with a 1,024-point radix-2 engine, and reports per-ramp logs, averages and
 spectra over an AXI4-Stream host link. It holds 11 SRAM macros.
 
-![routed layout, run R2](runs/r2_layout.png)
+![routed layout, run R5](runs/r5_layout.png)
 
-The picture is run R2 (runs/r2_route.rst): the three macro strips with their pin
-edges facing the two logic bands, the front end in the west column beside the
-sample pins, and the host port beside the east pins.
+The picture is run R5 (runs/r4_r5_signoff.rst): the three macro strips with
+their pin edges facing the two logic bands, the front end in the west column
+beside the sample pins, and the host port beside the east pins.
 
 ## Targets and results
 
-Figures name their run; runs/index.rst lists the runs and runs/*.rst record them.
-R1 was built from an older RTL (commit 3db58cc) and went through one full
-sign-off run; R2 is the current RTL (commit f17f431) with the second-pass scripts
-(commit 104bbab) and went through the timing groups of sign-off only.
+Figures name their run; runs/index.rst lists the runs and runs/*.rst record
+them. R4 and R5 are the RTL frozen at commit c49375d. R4 was built by
+`make signoff` from an empty build folder with the scripts of commit bb91f7d and
+went through one full sign-off run. R5 is R4's layout after a second
+post-route repair round (scripts of commit b364cd5), and went through the full
+sign-off run recorded in runs/signoff.csv.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, func | 8.474 ns, slack >= 0 | -0.900 ns at sign-off, 37 endpoints in the fitter (R1: -0.975 ns) | R2 |
-| Hold, every corner and mode | >= 0 | -0.167 ns at fast, 20 inputs of one transform SRAM (R1: -0.517 ns in shift) | R2 |
-| Clock-pin slew at typical | <= 150 ps | 97 ps (R1: 504 ps) | R2 |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | 11, 30 and 5 pins over (R1: 27, 18 and 0) | R2 |
-| Throughput figure fit_samples_per_kcycle | >= 941 | 943 (RTL bench, sustained workload) | bench at c1a79fa |
-| Marker latency | <= 21 cycles | 15 cycles (CORDIC_STAGES + 5) on every ramp of every bench run | bench at c1a79fa |
-| Planned size | about 31,000 cells, limit 62,000 | 36,537 logic cells at synthesis (45,594 with buffers) | R2 |
-| Starting utilization | 56% | 56.14% | R2 |
-| Outline | 1.6:1 | 2,270.88 x 1,419.30 um | R2 |
-| Static IR drop at the workload power | <= 1.6% (2% at 1.25 x) | 0.54% VDD, 0.64% VSS at 61.4 mW (0.80% at 1.25 x) | R1 full sign-off |
-| Electromigration at 1.25 x power | < 70% of the LEF limit | Via1 to Via4 rail stacks at 231% (VDD) and 171% (VSS) | probe route, not a sign-off run |
-| Coverage of lines and branches | >= 90% | passed | R1 full sign-off |
-| Mutants | 26 of 30 and 14 of 20 caught | passed, three survivors | R1 full sign-off |
-| LVS | clean | passed (the SRAMs as the kit's black boxes) | R1 full sign-off |
-| DRC | clean | 76 TopMetal1 feed-point shapes off the 5 nm grid; fixed in the grid script (c1a79fa), not yet rerun | R1 full sign-off |
-| No TopMetal2 shape | none | none (check-tm2) | R1 and R2 |
+| Setup, slow corner, func | 8.474 ns, slack >= 0 | -0.134 ns, 6 endpoints (R4: -0.140 ns) | R5 |
+| Hold, every corner and mode | >= 0 | passes, worst +0.025 ns at fast | R5 |
+| Clock-pin slew at typical | <= 150 ps | 266 ps at one register, the other 6,529 pass | R5 |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | 6 slew and 2 capacitance pins over, fanout passes | R5 |
+| SRAM clock ahead of its read registers | 0.5 to 1.0 ns | 0.51 to 0.91 ns (placement estimates after the tree) | R4 and R5 |
+| Throughput figure fit_samples_per_kcycle | >= 941 | 943 (sustained workload bench) | R5 |
+| Marker latency | <= 21 cycles | 15 cycles (CORDIC_STAGES + 5) on every ramp of every bench run | bench at c49375d |
+| Planned size | about 31,000 cells, limit 62,000 | 36,699 logic cells at synthesis (45,735 with buffers) | R5 |
+| Starting utilization | 56% | 56.21% | R5 |
+| Outline | 1.6:1 | 2,273.36 x 1,420.85 um | R5 |
+| Power over the sustained workload | | 63.9 mW at typical | R5 |
+| Static IR drop at the workload power | <= 1.6% (2% at 1.25 x) | 0.52% VDD, 0.64% VSS at 63.9 mW (0.66% and 0.80% at 1.25 x) | R5 |
+| Electromigration at 1.25 x power | < 70% of the LEF limit | Via1 to Via4 rail stacks at 411% (VDD) and 334% (VSS), one VDD rail segment at 103%; TopVia1 at 97% and every strap pass | R5, check-em |
+| Coverage of lines and branches | >= 90% | 98.9% of lines, 98.3% of branches | R5 |
+| Mutants | 26 of 30 and 14 of 20 caught | passed, three survivors explained in runs/r1_signoff.rst | R5 |
+| LVS | clean | passed (the SRAMs as the kit's black boxes) | R5 |
+| DRC | clean | 0 violations (the SRAMs as the kit's black boxes, density not checked) | R5 |
+| Antenna | clean | passed | R5 |
+| No TopMetal2 shape | none | none (check-tm2) | R5 |
+| Scan chains | 8, core chains within 10% | 840 or 841 flops on chains 0 to 6, 645 on chain 7; every chain shifts (check-scan) | R5 |
 
 ## Status
 
-The design is not signed off.
+The design is not signed off. Run R5's sign-off ends SIGNOFF OPEN, with 26
+checks passed and slack, clocks and electrical missing, each on the pending
+list.
 
-Closed: specification (doc/interface.rst, doc/plan.rst), design review table
-(doc/design_review.rst), full-size RTL of every unit, reference model and
-self-checking bench (eight runs pass in `signoff run --only design,bench`),
-coverage and mutant bars, constraints for the func and shift modes, and the flow
-from synthesis through the clock tree, routing, fill, GDS and hand-off views,
-with no global-route overflow and no router violation in R1 and R2. LVS and
-static IR pass on R1. The project's own checks (four-state simulation, scan shift
-through all eight chains, electromigration, no TopMetal2) run and are each seen
-to fail on a bad input (make checks-bad).
+Closed:
+- Specification (doc/interface.rst, doc/plan.rst), design review table
+  (doc/design_review.rst), full-size RTL of every unit, reference model and
+  self-checking bench (eight runs), coverage and mutant bars.
+- RTL freeze at commit c49375d with the outline of doc/plan.rst (die
+  2,273.36 x 1,420.85 um, 3.23 mm2, at a starting utilization of 56.21%).
+- Constraints for the func and shift modes, and the flow from synthesis through
+  scan stitching (8 chains), clock trees, two rounds of repair on sign-off's
+  parasitics, fill, GDS and the hand-off views.
+- The project's own checks (four-state simulation, scan shift through all eight
+  chains, electromigration and drop at 1.25 times the power, no TopMetal2 shape,
+  starting utilization) run, and each is seen to fail on a bad input
+  (`make checks-bad`).
+- With one level, flat timing across a hierarchy does not apply.
 
 Open (each stands in signoff/pending with its figure):
-- Setup at slow (-0.900 ns), hold at one SRAM's inputs (-0.167 ns), and slew,
-  capacitance and fanout misses (R2). The post-route repair stage
-  (flow/scripts/eco.tcl) is written but has not completed on a routed database.
-- DRC after the feed-point fix, gate-level simulation after the bench fix, and
-  the rtl and equiv checks on R2 have not run. `make signoff` from a clean
-  checkout has not been run end to end.
-- Electromigration of the rail via stacks: the grid needs more cuts or straps
-  between TopMetal1 and the Metal1 rails. Measured only on a probe route.
-- Size: 36,537 logic cells against about 31,000 planned, at the smallest allowed
-  CORDIC_STAGES; the fitter holds about 17,500 of them (runs/s0_p1_size.rst).
-- RTL freeze is not declared.
+- Setup at slow in func, -0.134 ns on 6 endpoints: the spectrum power
+  accumulator behind the stage-halving flags and the residual saturation flag.
+  Three different attempts have missed it: a reworked clock tree (R2,
+  -0.900 ns against R1's -0.975 ns), repair on sign-off's own parasitics with
+  an RTL change to the residual pass (R4, -0.140 ns), and a second repair round
+  (R5, -0.134 ns). The repair rounds only resize on these paths; what limits
+  them is the length of their carry chains, which an RTL change can shorten,
+  with these reports as its reason under the freeze.
+- Slew and capacitance: six pins over their slew limit (SRAM data inputs behind
+  hold delay cells, one scan-enable buffer) and two scan-enable buffers over
+  300 fF in shift.
+- One register clock pin at 266 ps against 150 ps at typical: its clock repeater
+  fell on the middle macro strip and was legalized to the row above it, so it
+  drives the register across the strip.
+- Electromigration of the rail via stacks (the project's own check): Via1 to
+  Via4 rail stacks at 411% (VDD) and 334% (VSS) of 70% of the LEF limit at
+  1.25 times the power, and one VDD rail segment at 103%. The stacks under rows
+  of clock repeaters beside the SRAM pin edges carry most of the current;
+  three grid variants on a probe are in doc/grid.rst, and the remedy lies in
+  spreading the repeaters. TopVia1 and the straps pass, and so does the drop
+  at 1.25 times the power.
+- Size: 36,699 logic cells against about 31,000 planned, at the smallest
+  allowed CORDIC_STAGES; the fitter held about 17,500 of them at run P1
+  (runs/s0_p1_size.rst).
+- `make signoff` ran end to end from an empty folder at commit bb91f7d (run R4);
+  at the current commit, with the second repair round, it has not run end to
+  end.
 - Surviving mutants, each explained in runs/r1_signoff.rst: two in the
   solve-matrix generator that change no output, and one synchronizer stage
   without reset whose stale value lasts under one host cycle while the logic
   behind it is in reset.
-- With one level, flat timing across a hierarchy does not apply.
 
 ## Building and testing
 
@@ -83,17 +111,22 @@ Test command (what CI runs):
 
     make test
 
-It runs `signoff lock`, `signoff run --only lock,design,bench,mutants`, the flow
-through global placement with its own checks (unconstrained endpoints,
+It runs `signoff lock`, `signoff run --only lock,design,bench,coverage,mutants`,
+the flow through global placement with its own checks (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies),
 `signoff run --early` on the placed database, and the floorplan and scan check,
 which is also run on a database with one macro flipped and must fail there.
 
-Other targets: `make place` (synthesis to detailed placement, outputs in
-build/flow/), `make gds` and `make handoff` (routed GDS and the hand-off views
-in build/handoff/), `make checks` and `make checks-bad` (the project's own
-checks and their bad inputs), `make signoff` (the full sign-off run). build/ may be a link to a
-folder elsewhere; every result is rebuilt from the committed files.
+`make signoff` builds the design from a clean checkout to GDS in build/flow/,
+writes the hand-off views, runs the full sign-off with `--record` and then the
+project's own checks (`make checks`). It takes about two and a half hours on 8
+threads. Other targets: `make place`, `make route`, `make eco` (both repair
+rounds), `make gds` (routed GDS and layout picture) and `make handoff` (GDS,
+abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and
+SDC in build/handoff/), `make checks` and `make checks-bad`. FLOW_BUILD moves
+the flow's folder. build/ may be a link to a folder elsewhere; every result is
+rebuilt from the committed files, and a stage reruns when the content of its
+inputs changes.
 
 ## Repository
 
@@ -103,8 +136,8 @@ folder elsewhere; every result is rebuilt from the committed files.
 | tb/ | reference model and top-level bench |
 | constraints/ | func.sdc and shift.sdc |
 | flow/ | ORFS synthesis settings and the project's own OpenROAD stages |
-| signoff/ | sign-off configuration and the specification's limits |
+| signoff/ | sign-off configuration, the specification's limits and the pending list |
 | scripts/ | the project's own checks, the CI steps and the design.json generator |
 | doc/ | specification, interface, review table, integration notes, grid |
-| runs/ | run table, run records and layout pictures |
+| runs/ | run table, run records, sign-off record, clock-tree reports and layout pictures |
 | tests/cases/ | inputs that the project's own checks use |
