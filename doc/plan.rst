@@ -11,7 +11,7 @@ index across ramps, and for one ramp in every twelve transformed into a
 AXI4-Stream link on the host clock.
 
 The block is implemented flat in IHP SG13G2 as the single level cleobury_rla,
-with about 31,000 standard cells and 11 single-port SRAM macros. What is seen
+with about 36,700 logic cells and 11 single-port SRAM macros. What is seen
 at its ports is specified in the Cleobury-RLA interface specification. The
 sections Arithmetic and Unit interfaces at the end of this document define
 every result to the bit and every signal between units, and both the RTL and
@@ -185,9 +185,16 @@ Units and pipeline
      - 30,300
 
 CORDIC_STAGES is the sizing parameter. It was planned at 12 and may be set from
-10 to 14 after the first synthesis to bring the block nearest 31,000 cells.
-The first synthesis gave 41,138 logic cells at 12 stages, so the block is built
-with 10 stages (39,998 logic cells), the nearest that the range allows. The
+10 to 14 after the first synthesis to bring the block nearest 31,000 cells,
+the estimate that the table adds up. The first synthesis put the block above
+that estimate at every allowed stage count, with 41,138 logic cells at 12
+stages (run S0) and 39,998 at 10 (run P1), so the block is built with 10
+stages, the nearest that the range allows. The planned size is corrected to
+the measured figure of about 36,700 logic cells. The synthesis of the frozen
+RTL, after the fitter and the averager were reworked for timing and size,
+gives 36,699 logic cells and 45,735 with the buffers that the floorplan
+removes (runs R4 and R5). Nothing is added to reach the estimate and no
+function is cut. The
 smallest CORDIC angle, and so the phase resolution, is then 20 phase LSB
 (about 0.11 degree).
 
@@ -437,9 +444,24 @@ pass's second difference a cycle ahead, because sign-off timing of a routed
 layout missed setup by 0.83 ns on two 40-bit carry chains in series. Its
 synthesis gives 598,710 um2 of standard cells without the ABC buffers, which
 with the macros sets the outline below at a starting utilization of 56.21%.
-The floorplan script derives the outline from the synthesized area. A later
-RTL change needs a reason from a report, a review finding or a failing test,
-and keeps this outline.
+Since then the floorplan script places this die and core as fixed values and
+reports the starting utilization of the current netlist inside them, and the
+floorplan check fails on any other outline. A later RTL change needs a reason
+from a report, a review finding or a failing test, and keeps this outline.
+
+The RTL has changed once under the freeze. Run R5's routed sign-off missed
+setup at the slow corner in func by 0.134 ns on six endpoints after two repair
+rounds, because the paths were carry chains that resizing cannot shorten: the
+stage-halving shift into the 60-bit spectrum power accumulator, and the
+residual pass's subtraction into its saturation clamp. This change registers
+the shifted power ahead of the add, so the accumulator's read, add and write
+each move one cycle later and the write still falls between two reads. It
+registers the residual ahead of the clamp, so the residual stream leaves the
+fitter one cycle later. It also registers a segment's c coefficient ahead of
+its second difference, with read_segment moving to the next segment three
+cycles ahead of its first sample. Every result is unchanged to the bit and no
+latency at the ports changes. Its synthesis gives 602,232 um2 of standard
+cells, a starting utilization of 56.32% inside this outline.
 
 .. list-table:: Outline at RTL freeze
    :header-rows: 1
@@ -551,11 +573,36 @@ stand side by side. An edge collector joins each feed point to several
 TopMetal1 straps, so that no single strap or via array near a feed point
 carries the whole feed current.
 
-The peak workload is the sustained testbench run, with back-to-back ramps, the
-transform running and every SRAM active. The planning estimate is 60 to 80 mW
-at the typical corner, about half of it in the SRAMs, which is 60 to 85 mA per
-rail at 1.25 times that power. Shared evenly, each feed point carries 12 to
-17 mA.
+The peak workload is the part of the sustained testbench run (test=workload)
+with back-to-back ramps, the transform running and every SRAM active. The
+planning estimate is 60 to 80 mW at the typical corner, about half of it in
+the SRAMs, which is 60 to 85 mA per rail at 1.25 times that power. Shared
+evenly, each feed point carries 12 to 17 mA.
+
+The testbench finds the window from its own record of the run and prints it as
+``FIGURE peak_from_ns`` and ``FIGURE peak_to_ns``, which the [power] table of
+the sign-off configuration takes as the bounds of its power run. The window
+opens once the residual pass of ramp 0, the first ramp selected for the
+transform, has surely begun (166 cycles after the ramp's last sample, the
+latest start that the testbench allows), because that pass writes the
+transform buffer. It closes when the spectrum read-out of ramp 0 begins, after
+the transform and its power accumulation. In the workload run on the netlist
+of run R5 this is core cycles 1,924 to 14,148, or 16,304 to 119,890 ns of the
+258,593 ns run. Inside it, ramps 1 to 12 are captured back to back, the
+residual passes of ramps 0 to 10 read the phase buffers, ramps 0 to 7 are
+added into the residual sums and then read out, 11 log entries are written and
+sent, and the transform reads both transform banks and the twiddle table and
+ends with 512 read-modify-writes of the spectrum accumulator. The testbench
+fails the run if the window is not inside the back-to-back ramps or lacks one
+of these. The configuration writes, the twiddle load, the lead-in tone and the
+tail after the last ramp are left out. The transform of ramp 12 is left out
+too, because its power accumulation ends after the last ramp.
+
+Over this window the layout of run R5 draws 70.15 mW at the typical corner
+(27.90 mW of it in the SRAMs), against 63.93 mW (24.62 mW) averaged over the
+whole run. That is 58.5 mA per rail, 73.1 mA at 1.25 times the power. The
+SRAM share comes from the kit's Liberty models and is an estimate. The per-ramp
+log SRAM is written and read once per ramp, so it draws little in any window.
 
 Static IR drop must stay at or below 2% per rail at 1.25 times the
 peak-workload power. Static drop is linear in current, so the limit is 1.6% at

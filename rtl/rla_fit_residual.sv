@@ -36,6 +36,8 @@ module rla_fit_residual (
 
   logic               gclk_phase;
   logic               gclk_fit;
+  logic               gclk_coefficient;
+  logic               gclk_difference;
   logic               gclk_rate;
   logic               gclk_rate_out;
   logic               gclk_square;
@@ -56,9 +58,15 @@ module rla_fit_residual (
   logic               fit_load;
   logic signed [40:0] fit_q;
   logic signed [39:0] diff_q;
+  logic signed [32:0] coefficient_q;
   logic signed [39:0] second;
   logic signed [39:0] second_q;
   logic signed [25:0] residual_wide;
+  logic signed [25:0] residual_wide_q;
+  logic [9:0]         residual_index_q;
+  logic               residual_valid_q;
+  logic               residual_first_q;
+  logic               residual_last_q;
   logic               clamp_high;
   logic               clamp_low;
   logic [15:0]        residual;
@@ -146,7 +154,7 @@ module rla_fit_residual (
       end else begin
         offset_q <= offset_q + 7'd1;
       end
-      if ((offset_q == length_minus1_q) | (offset_q == 7'(length_minus1_q - 7'd1))) begin
+      if (offset_q == 7'(length_minus1_q - 7'd2)) begin
         read_segment <= segment_q + 3'd1;
       end
     end
@@ -154,7 +162,19 @@ module rla_fit_residual (
 
   // forward differences, loaded at each segment start
   assign fit_load = pre_start | (proc_valid_q & (offset_q == length_minus1_q));
-  assign second   = (40'(signed'(read_c)) <<< 4) + (40'(signed'(read_c)) <<< 3);
+
+  rla_clock_gate u_gate_coefficient (
+    .clk     (clk),
+    .enable  (fetch_valid_q | proc_valid_q),
+    .scan_en (scan_en),
+    .gclk    (gclk_coefficient)
+  );
+
+  always_ff @(posedge gclk_coefficient) begin
+    coefficient_q <= read_c;
+  end
+
+  assign second = (40'(coefficient_q) <<< 4) + (40'(coefficient_q) <<< 3);
 
   rla_clock_gate u_gate_fit (
     .clk     (clk),
@@ -163,8 +183,9 @@ module rla_fit_residual (
     .gclk    (gclk_fit)
   );
 
-  // the second difference is registered a cycle ahead of its use, which holds because read_segment
-  // moves to the next segment two cycles before its first sample and keeps still within a segment
+  // c and then its second difference are registered ahead of their use, which holds because
+  // read_segment moves to the next segment three cycles before its first sample and keeps still
+  // within a segment
   always_ff @(posedge gclk_fit) begin
     second_q <= second;
     if (fit_load) begin
@@ -176,22 +197,48 @@ module rla_fit_residual (
     end
   end
 
-  // residual
+  // residual, registered before the clamp because the subtraction and the clamp do not fit one cycle
   assign residual_wide = 26'(phase_q) - 26'(signed'(fit_q[40:16]));
-  assign clamp_high    = ~residual_wide[25] & (residual_wide[24:15] != 10'd0);
-  assign clamp_low     = residual_wide[25] & (residual_wide[24:15] != 10'h3FF);
-  assign residual      = clamp_high ? 16'h7FFF : (clamp_low ? 16'h8000 : residual_wide[15:0]);
+
+  rla_clock_gate u_gate_difference (
+    .clk     (clk),
+    .enable  (proc_valid_q),
+    .scan_en (scan_en),
+    .gclk    (gclk_difference)
+  );
+
+  always_ff @(posedge gclk_difference) begin
+    residual_wide_q  <= residual_wide;
+    residual_index_q <= index_q;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      residual_valid_q <= 1'b0;
+      residual_first_q <= 1'b0;
+      residual_last_q  <= 1'b0;
+    end else begin
+      residual_valid_q <= proc_valid_q;
+      residual_first_q <= pre_start;
+      residual_last_q  <= proc_valid_q & (index_q == rd_last_index_q);
+    end
+  end
+
+  // saturation
+  assign clamp_high = ~residual_wide_q[25] & (residual_wide_q[24:15] != 10'd0);
+  assign clamp_low  = residual_wide_q[25] & (residual_wide_q[24:15] != 10'h3FF);
+  assign residual   = clamp_high ? 16'h7FFF : (clamp_low ? 16'h8000 : residual_wide_q[15:0]);
 
   rla_clock_gate u_gate_out (
     .clk     (clk),
-    .enable  (proc_valid_q),
+    .enable  (residual_valid_q),
     .scan_en (scan_en),
     .gclk    (gclk_out)
   );
 
   always_ff @(posedge gclk_out) begin
     res_value <= residual;
-    res_index <= index_q;
+    res_index <= residual_index_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -202,11 +249,11 @@ module rla_fit_residual (
       out_first_q    <= 1'b0;
       stat_saturated <= 1'b0;
     end else begin
-      res_start   <= pre_start;
-      res_valid   <= proc_valid_q;
-      res_last    <= proc_valid_q & (index_q == rd_last_index_q);
-      out_first_q <= pre_start;
-      if (proc_valid_q) begin
+      res_start   <= residual_first_q;
+      res_valid   <= residual_valid_q;
+      res_last    <= residual_last_q;
+      out_first_q <= residual_first_q;
+      if (residual_valid_q) begin
         stat_saturated <= (clamp_high | clamp_low) | (stat_saturated & ~out_first_q);
       end
     end

@@ -5,6 +5,7 @@ module rla_spec_power (
   input  logic        res_start,
   input  logic [8:0]  cfg_count,
   input  logic        acc_read,
+  input  logic        acc_scale,
   input  logic        acc_add,
   input  logic        acc_write,
   input  logic        acc_done,
@@ -117,11 +118,21 @@ module rla_spec_power (
 
   // accumulate: at most 256 transforms of at most 2^31 << 20 each, so the sum stays below 2^60
   // and the saturation at 2^64 - 1 is never reached
+  logic        clk_scaled;
   logic        clk_accumulator;
-  logic [51:0] scaled;
+  logic [51:0] scaled_q;
   logic [59:0] accumulator_q;
 
-  assign scaled = {20'd0, power_value} << {halved, 1'b0};
+  rla_clock_gate u_gate_scaled (
+    .clk     (clk),
+    .enable  (acc_scale),
+    .scan_en (scan_en),
+    .gclk    (clk_scaled)
+  );
+
+  always_ff @(posedge clk_scaled) begin
+    scaled_q <= {20'd0, power_value} << {halved, 1'b0};
+  end
 
   rla_clock_gate u_gate_accumulator (
     .clk     (clk),
@@ -131,7 +142,7 @@ module rla_spec_power (
   );
 
   always_ff @(posedge clk_accumulator) begin
-    accumulator_q <= ram_rdata[59:0] + {8'd0, scaled};
+    accumulator_q <= ram_rdata[59:0] + {8'd0, scaled_q};
   end
 
   // memory port

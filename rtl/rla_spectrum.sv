@@ -242,7 +242,7 @@ module rla_spectrum (
   end
 
   assign write     = valid_q[7] & (state_q == TRANSFORM);
-  assign acc_write = valid_q[6] & power;
+  assign acc_write = valid_q[7] & power;
   assign stage_end = write & (write_pair_q == 9'd511);
   assign acc_done  = acc_write & (write_pair_q == 9'd511);
 
@@ -413,14 +413,17 @@ module rla_spectrum (
   );
 
   // spectrum accumulator and read-out
+  // the shifted power is registered ahead of the add, so the bin is read a cycle later and meets
+  // that register at valid_q[6]; the write at valid_q[7] still falls between two reads
   rla_spec_power u_power (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .res_start      (res_start),
     .cfg_count      (cfg_count),
-    .acc_read       (valid_q[3] & power),
-    .acc_add        (valid_q[5] & power),
+    .acc_read       (valid_q[4] & power),
+    .acc_scale      (valid_q[5] & power),
+    .acc_add        (valid_q[6] & power),
     .acc_write      (acc_write),
     .acc_done       (acc_done),
     .acc_addr       (write_pair_q),
