@@ -39,10 +39,12 @@ set core_x0 [um [$core xMin]]
 set core_y0 [um [$core yMin]]
 set core_x1 [um [$core xMax]]
 set core_y1 [um [$core yMax]]
-set ratio [expr {$die_width / $die_height}]
-if {[near $ratio 1.6 0.008]} { pass "die [format %.2f $die_width] x [format %.2f $die_height] um, aspect [format %.4f $ratio]" } else { fail "die aspect [format %.4f $ratio], not 1.6" }
-foreach {side value} [list west $core_x0 south $core_y0 east [expr {$die_width - $core_x1}] north [expr {$die_height - $core_y1}]] {
-  if {$value >= 19.0 && $value <= 25.0} { pass "$side margin [format %.2f $value] um" } else { fail "$side margin [format %.2f $value] um, not about 20" }
+
+# outline fixed at rtl freeze
+foreach {name value target} [list "die width" $die_width 2273.36 "die height" $die_height 1420.85 \
+    "core x" $core_x0 20.16 "core y" $core_y0 22.68 "core width" [expr {$core_x1 - $core_x0}] 2232.96 \
+    "core height" [expr {$core_y1 - $core_y0}] 1375.92] {
+  if {[near $value $target 0.005]} { pass "$name [format %.2f $value] um" } else { fail "$name [format %.2f $value] um, frozen at $target" }
 }
 
 # starting utilization from the synthesized netlist, abc buffers left out

@@ -25,6 +25,7 @@ run_step place make ci-place THREADS="$threads"
 run_step early make early THREADS="$threads"
 run_step floorplan make check-floorplan-ci
 run_step floorplan-fails-on-bad-input make bad-floorplan-ci
+run_step outline-fails-on-bad-input make bad-outline-ci
 
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failed_steps[*]}"

@@ -94,3 +94,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_fit_samples_per_kcycle"
 min = 941
+
+# outline fixed at RTL freeze: 1.6:1 die at 56% starting utilization of the frozen netlist
+# (2,273.36 x 1,420.85 um)
+[[goal]]
+figure = "die_area_um2"
+max = 3230104

@@ -12,7 +12,7 @@ remove_buffers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# outline from area
+# starting utilization of this netlist inside the outline fixed at rtl freeze
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -24,18 +24,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.56
-set aspect 1.6
-set margin 20.0
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
 
-# (aspect * h - 2 margin) (h - 2 margin) = core area, solved for the die height h
-set a $aspect
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set die_height [expr {ceil($die_height / 0.05) * 0.05}]
-set die_width [expr {$aspect * $die_height}]
+# outline fixed at rtl freeze
+set die_width 2273.36
+set die_height 1420.85
+set margin 20.0
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
