@@ -5,6 +5,7 @@ FLOW_THREADS ?= $(THREADS)
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 .PHONY: all test ci lock function early signoff clean
 
@@ -32,6 +33,7 @@ signoff: gds handoff
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -D flow=$(FLOW_BUILD) -j $(THREADS) --record || status=1; \
 	$(MAKE) checks EM_SIGNOFF=build/signoff/cleobury_rla || status=1; \
+	$(MAKE) handoff-readback || status=1; \
 	exit $$status
 
 clean:

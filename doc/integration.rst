@@ -7,217 +7,489 @@ core clock, raises ramp_marker for every ramp that it finds, and exchanges
 configuration and result packets with the host over two AXI4-Stream ports on
 the host clock. Its behaviour at the ports is specified in the Cleobury-RLA
 interface specification, and its implementation in the Cleobury-RLA design
-plan. The die is planned at about 2,245 x 1,403 um and is fixed at RTL freeze.
+plan.
+
+Figures name the run that produced them. Run R5 is the layout recorded in the
+run table. Run R6-base is a build of the current scripts that reached detailed
+routing, and its scan chains and feed points are given here. The figures of
+both will be replaced by those of the final run.
+
+Outline and layers
+------------------
+
+The block is a rectangle of 2,273.36 x 1,420.85 um (3.23 mm2), fixed at RTL
+freeze. Signals are routed on Metal1 to Metal5. The power grid uses Metal1
+rails, Metal5 straps and TopMetal1 straps, and its edge collectors run in a
+margin of about 20 um inside the die edge. The block draws nothing on TopVia2
+or TopMetal2, which are free for the chip over the whole block.
+
+The abstract obstructs Metal1 to TopMetal1 over the whole outline, so the chip
+must not route on those layers over the block. Signal pins sit on the die edge
+and are reached from outside it. No placement halo is needed by the block, but
+the chip's cells and routing must stay outside the outline.
 
 Ports
 -----
 
-The west and east pins are on Metal3, and the south pins on Metal2, placed in
-the gap of the south macro row between the twiddle table and the log SRAM.
-Every port with a budget is registered inside the block with no logic between
-the pin and the flop, except m_axis_tready, which selects the next contents of
-the result output registers in the same cycle. Budgets are the delay that the
-chip may take outside the block, counted from the mean clock arrival at the
-block's registers.
+Every port is buffered at the pin inside the block. Every input with a budget
+is registered with nothing but buffers and hold delay cells between the pin
+and the flop, except m_axis_tready, which selects the next contents of the
+result output registers in the same cycle. Budgets are the delay that the chip may take outside the
+block, counted from the mean clock arrival at the block's registers. The
+constraints carry that reference as a register clock pin near the mean
+(-reference_pin), which the chip's timer must honour.
 
-.. list-table::
+.. list-table:: Ports and budgets
    :header-rows: 1
 
    * - Port
      - Dir
      - Width
      - Clock
-     - Edge
+     - Edge and layer
      - Budget outside the block
    * - core_clk
      - in
      - 1
      -
-     - west
+     - west, Metal3
      - 8.474 ns period, 40 ns in shift
    * - core_rst_n
      - in
      - 1
      - async
-     - west
-     - minimum assertion 240 ns
+     - west, Metal3
+     - none, asserted asynchronously
    * - smp_i, smp_q, smp_valid
      - in
      - 16, 16, 1
      - core_clk
-     - west
-     - input delay 3.8 ns
+     - west, Metal3
+     - input delay 3.8 ns max, 0 ns min
    * - ramp_marker
      - out
      - 1
      - core_clk
-     - west
-     - output delay 4.2 ns
+     - west, Metal3
+     - output delay 4.2 ns max, 0 ns min
    * - host_clk
      - in
      - 1
      -
-     - east
+     - east, Metal3
      - 10 ns period, 40 ns in shift
    * - host_rst_n
      - in
      - 1
      - async
-     - east
-     - minimum assertion 240 ns
-   * - s_axis_tdata, s_axis_tvalid, s_axis_tlast
+     - east, Metal3
+     - none, asserted asynchronously
+   * - s_axis_tdata, s_axis_tvalid, s_axis_tlast, m_axis_tready
      - in
-     - 32, 1, 1
+     - 32, 1, 1, 1
      - host_clk
-     - east
-     - input delay 4.0 ns
-   * - s_axis_tready
+     - east, Metal3
+     - input delay 4.0 ns max, 0 ns min
+   * - s_axis_tready, m_axis_tdata, m_axis_tvalid, m_axis_tlast
      - out
-     - 1
+     - 1, 32, 1, 1
      - host_clk
-     - east
-     - output delay 4.5 ns
-   * - m_axis_tdata, m_axis_tvalid, m_axis_tlast
-     - out
-     - 32, 1, 1
-     - host_clk
-     - east
-     - output delay 4.5 ns
-   * - m_axis_tready
-     - in
-     - 1
-     - host_clk
-     - east
-     - input delay 4.0 ns
+     - east, Metal3
+     - output delay 4.5 ns max, 0 ns min
    * - test_mode
      - in
      - 1
      - static
-     - south
+     - south, Metal2
      - held for the whole test session
    * - scan_en, scan_in
      - in
      - 1, 8
      - test clocks
-     - south
+     - south, Metal2
      - input delay 10 ns in shift
    * - scan_out
      - out
      - 8
      - test clocks
-     - south
+     - south, Metal2
      - output delay 10 ns in shift
 
-The budgets assume a driver no stronger than sg13g2_buf_4 at every input, and
-a load of 10 fF at ramp_marker and 20 fF at every stream and scan output.
+The budgets hold for the drivers and loads below. The capacitance is the
+largest pin capacitance of the group in the slow-corner Liberty of run R5.
 
-Clocks and resets
------------------
+.. list-table:: Drivers and loads
+   :header-rows: 1
 
-core_clk runs at 8.474 ns (118 MHz) and host_clk at 10 ns (100 MHz). The two
-clocks are asynchronous, and the block crosses between them only through its
-own link FIFOs and synchronizers, so the chip needs no phase relation between
-them. The setup uncertainty allowed for is 0.25 ns on core_clk and 0.3 ns on
-host_clk, and 0.05 ns for hold on both.
+   * - Ports
+     - Chip driver or load assumed
+     - Cell at the pin inside the block (R5)
+     - Pin capacitance (R5, slow)
+   * - core_clk
+     - sg13g2_buf_4
+     - sg13g2_buf_16
+     - 103 fF
+   * - host_clk
+     - sg13g2_buf_4
+     - sg13g2_buf_8
+     - 67 fF
+   * - core_rst_n, host_rst_n
+     - sg13g2_buf_4
+     - sg13g2_buf_8, sg13g2_buf_4
+     - 116 fF, 6 fF
+   * - smp_i, smp_q, smp_valid, s_axis inputs, m_axis_tready, scan_en,
+       scan_in, test_mode
+     - sg13g2_buf_4
+     - sg13g2_buf_4 or the hold delay cell sg13g2_dlygate4sd3_1
+     - 8 fF
+   * - ramp_marker
+     - 10 fF
+     - sg13g2_buf_4
+     -
+   * - s_axis_tready, m_axis outputs, scan_out
+     - 20 fF
+     - sg13g2_buf_4
+     -
+
+core_clk presents 103 fF because its input buffer drives the long trunk to the
+middle of the block. A chip driver stronger than sg13g2_buf_4 is allowed on
+the clocks.
+
+Clocks
+------
+
+core_clk runs at 8.474 ns (118 MHz) and host_clk at 10 ns (100 MHz) in
+functional operation, and both carry the 25 MHz (40 ns) test clock in shift.
+The two clocks are asynchronous, and the block crosses between them only
+through its own link FIFOs and synchronizers, so the chip needs no phase
+relation between them. The setup uncertainty allowed for is 0.25 ns on
+core_clk and 0.3 ns on host_clk, and 0.05 ns for hold on both.
+
+The table gives the insertion delay from the clock port to every clock pin
+inside the block (registers, clock gates and SRAMs), as OpenSTA reads the
+hand-off netlist with each corner's SPEF and the constraints' 5% derates. The
+SRAM clock pins are clocked 0.5 to 1.0 ns ahead of their read registers on
+purpose, and the clock gates ahead of the registers behind them, which widens
+the spread of core_clk. The shift mode differs from the functional one only in
+its period and case analysis, and it gave the same figures at every corner.
+The hand-off Liberty carries its own insertion delay of each clock as
+min_clock_tree_path and max_clock_tree_path.
+
+.. list-table:: Clock insertion delay and skew, func and shift (run R5, current hand-off script)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion delay, min to max (rise)
+     - Setup skew
+     - Hold skew
+   * - core_clk
+     - slow
+     - 1.924 to 3.989 ns
+     - 1.903 ns
+     - -1.681 ns
+   * - core_clk
+     - typical
+     - 1.197 to 2.505 ns
+     - 1.285 ns
+     - -1.087 ns
+   * - core_clk
+     - fast
+     - 0.801 to 1.689 ns
+     - 0.947 ns
+     - -0.755 ns
+   * - host_clk
+     - slow
+     - 0.947 to 1.178 ns
+     - 0.946 ns
+     - 0.444 ns
+   * - host_clk
+     - typical
+     - 0.595 to 0.739 ns
+     - 0.701 ns
+     - 0.257 ns
+   * - host_clk
+     - fast
+     - 0.393 to 0.489 ns
+     - 0.566 ns
+     - -0.159 ns
+
+The skew columns are OpenSTA's report_clock_skew, the worst difference in
+clock arrival between the launching and capturing clock pins of a timed path,
+uncertainty and reconvergence included. On core_clk the worst setup pair is a
+register and the clock gate that it enables, and the worst hold pair an SRAM
+clock pin and its read register, whose skew is the planned one.
+
+Resets
+------
 
 core_rst_n and host_rst_n are active low. Either may be asserted at any time,
-asynchronously, and the block releases it through its own synchronizers. Each
-assertion must last at least 240 ns (24 host_clk cycles) while both clocks
-run, and the two resets may overlap. A reset of one domain alone empties the
-link in both directions, and the Cleobury-RLA interface specification (section
-Resets) gives what the other domain then does. Note that a core reset ends an
-open result packet with the abort word 0x8FFFFFFF and tlast, so the host must
-accept a packet that is shorter than its header says.
+asynchronously, and the block releases it through its own synchronizers. The
+two resets may overlap. The minimum length is set by the sample pipeline,
+which must be flushed by the running core clock, and by the reset
+synchronizers of both domains and the link reset handshake, as the
+Cleobury-RLA design plan derives in section Resets.
 
-After every core reset the block clears its sums for 512 core cycles, and the
-twiddle table is invalid. The host must load the twiddle table again before
-any ramp can be transformed.
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Minimum assertion
+     - Ports while asserted
+     - Ports of the other domain
+   * - core_rst_n alone
+     - 240 ns (24 host_clk cycles), both clocks running
+     - ramp_marker is 0 and samples are ignored. s_axis_tready is 0 until the
+       core domain is out of reset.
+     - An open result packet is ended with the abort word 0x8FFFFFFF and
+       m_axis_tlast, so the host must accept a packet shorter than its
+       header says. A configuration packet being received is discarded up to
+       its s_axis_tlast once the core domain is out of reset.
+   * - host_rst_n alone
+     - 240 ns (24 host_clk cycles), both clocks running
+     - s_axis_tready and m_axis_tvalid are 0.
+     - The core domain keeps running. A configuration packet being decoded is dropped,
+       and a twiddle load cut this way leaves the table invalid. A result
+       packet being written into the link and a read-out that runs during the
+       reset are dropped and counted in the next status packet. Packets
+       already written whole into the link are lost uncounted.
+   * - both
+     - 240 ns each, in any overlap
+     - as above for each domain
+     -
+
+A reset of either domain empties the link in both directions. After every
+core reset the block clears its residual sums and spectrum accumulator for 512
+core cycles, and ramps whose residual pass begins in that time are fitted and
+logged but not averaged or transformed. The twiddle table is invalid after a
+core reset, and the host must load it again before any ramp is transformed.
+The first beat after a reset may be transferred in the first cycle after the
+release, subject to the AXI4-Stream ready rules.
 
 Test
 ----
 
-The chip's IEEE 1149.1 test access port (JTAG test access port overview)
-drives test_mode and scan_en. test_mode must stay at 1 for the whole scan
-session and at 0 in functional operation. While test_mode is 1 both resets go
-straight from their pins to the flops, bypassing the synchronizers, so the
-chip must hold core_rst_n and host_rst_n high during shift and capture. During
-shift both clock ports carry the 25 MHz (40 ns) test clock.
+The chip's IEEE 1149.1 test access port drives test_mode and scan_en. The
+article "What is JTAG?" describes that port in its section "JTAG Boudaty-Scan
+Test (BST)": the TAP controller returns to its reset state within five TCK
+cycles with TMS at 1, which resets the boundary-scan logic and loads the
+default instruction (usually IDCODE), and the Run-Test/Idle state keeps every
+setting. test_mode must therefore be an output of the chip's instruction
+decode that is 0 after a TAP reset, so that a TAP reset returns the block to
+functional operation. test_mode stays at 1 for the whole scan session and at
+0 in functional operation.
 
-.. list-table:: Scan chains
+scan_en selects shift (1) or capture (0). During shift both clock ports carry
+the 40 ns test clock, and every clock gate is open and every SRAM disabled, so
+shifting never writes a macro. While test_mode is 1 both resets go straight
+from their pins to the flops, bypassing the synchronizers, so the chip must
+hold core_rst_n and host_rst_n high during shift and capture. The SRAMs are
+not covered by scan, and their BIST ports are tied off inside the block.
+
+.. list-table:: Scan chains (run R6-base, as stitched)
    :header-rows: 1
 
-   * - Chain (scan_in and scan_out bit)
+   * - Chain
+     - Input
+     - Output
      - Clock port
-     - Contents
-   * - 0 to 6
+     - Flops
+   * - 0
+     - scan_in[0]
+     - scan_out[0]
      - core_clk
-     - core-domain flops, balanced within 10%
+     - 840
+   * - 1
+     - scan_in[1]
+     - scan_out[1]
+     - core_clk
+     - 841
+   * - 2
+     - scan_in[2]
+     - scan_out[2]
+     - core_clk
+     - 841
+   * - 3
+     - scan_in[3]
+     - scan_out[3]
+     - core_clk
+     - 840
+   * - 4
+     - scan_in[4]
+     - scan_out[4]
+     - core_clk
+     - 841
+   * - 5
+     - scan_in[5]
+     - scan_out[5]
+     - core_clk
+     - 841
+   * - 6
+     - scan_in[6]
+     - scan_out[6]
+     - core_clk
+     - 841
    * - 7
+     - scan_in[7]
+     - scan_out[7]
      - host_clk
-     - host-domain flops
+     - 645
 
-The chain lengths follow from scan insertion. Every clock gate is open while
-scan_en is 1, and the SRAMs are disabled while scan_en is 1, so shifting never
-writes a macro. The SRAMs themselves are not covered by scan, and their BIST
-ports are tied off inside the block.
+A full load therefore takes 841 test clock cycles.
 
 Power
 -----
 
 The supply nets are VDD and VSS. The block's grid ends on TopMetal1, and each
 net is fed at five points where the chip's TopMetal2 straps cross the block.
+In the abstract each net is one pin (VDD, VSS) with one port per feed point.
 A feed point is a pair of TopMetal1 pins, each 10 um wide and running from the
-die edge about 16 um into the block, with VDD to the west and VSS to the east,
-6 um apart. The chip's VDD and VSS straps land each on its own pin. Two straps
-of up to 10 um over the pins keep the pins' 6 um between them, which is more
-than the 5 um that the kit's TM2.bR asks of wide TopMetal2 lines side by side.
-The Cleobury-RLA power grid description gives the collectors and straps behind
-the pins.
+die edge 18.25 um (north) or 18.68 um (south) into the block, VDD to the west
+and VSS to the east, 6 um apart. The Cleobury-RLA power grid description gives
+the collectors and straps behind the pins.
 
-.. list-table:: Feed points (planned, for a die 2,245 um wide)
+.. list-table:: Feed points, x from the west die edge (run R5, placed alike in run R6-base)
    :header-rows: 1
 
-   * - Edge
-     - Centre, as a fraction of the die width
-     - Centre, x from the west die edge
-   * - north
-     - 1/6, 1/2, 5/6
-     - 374.2, 1,122.5 and 1,870.8 um
-   * - south
-     - 1/3, 2/3
-     - 748.3 and 1,496.7 um
+   * - Feed point
+     - Edge
+     - VDD pin
+     - VSS pin
+   * - 0
+     - north
+     - 365.895 to 375.895 um
+     - 381.895 to 391.895 um
+   * - 1
+     - north
+     - 1,123.680 to 1,133.680 um
+     - 1,139.680 to 1,149.680 um
+   * - 2
+     - north
+     - 1,881.465 to 1,891.465 um
+     - 1,897.465 to 1,907.465 um
+   * - 3
+     - south
+     - 744.785 to 754.785 um
+     - 760.785 to 770.785 um
+   * - 4
+     - south
+     - 1,502.575 to 1,512.575 um
+     - 1,518.575 to 1,528.575 um
 
-The block draws no shape on TopMetal2, which is kept free for the chip's
-straps over the whole block. Where those straps are wider than 5 um and run
-side by side for over 50 um they must keep 5 um apart (the kit's TM2.bR).
+The chip lands one vertical TopMetal2 strap on each pin, through TopVia2
+inside the pin. The VDD and VSS straps of a pair run side by side across the
+block for far more than 50 um, so where either is wider than 5 um the kit's
+TM2.bR asks for 5 um between them. Straps centred on their pins are 16 um
+apart centre to centre, so each may be up to 11 um wide. Straps 10 um wide
+over the pins keep the pins' own 6 um. The pairs stand at least 350 um apart,
+so no rule applies between them.
 
 The block's static IR drop is at most 2% per rail at 1.25 times the
-peak-workload power, measured from its feed points. The drop of the chip's
-own grid up to the feed points adds to it, so the chip's IR budget must leave
-that 2% to the block.
+peak-workload power, measured from its feed points. The drop of the chip's own
+grid up to the feed points adds to it, so the chip's IR budget must leave that
+2% to the block.
+
+.. list-table:: Power at the typical corner (run R5)
+   :header-rows: 1
+
+   * - Window
+     - Power
+     - SRAMs
+     - Current per rail
+   * - sustained workload run, whole
+     - 63.93 mW
+     - 24.62 mW
+     - 53.3 mA
+   * - peak window of the sustained run
+     - 70.15 mW
+     - 27.90 mW
+     - 58.5 mA, 73.1 mA at 1.25 times
+
+The peak window is defined in the Cleobury-RLA design plan, section Power
+grid. The SRAM share comes from the kit's Liberty models and is an estimate.
+Run R5 gives a static drop of 0.52% on VDD and 0.64% on VSS at the whole-run
+power, 0.66% and 0.80% at 1.25 times it.
 
 Hand-off views
 --------------
 
-make writes the hand-off views into build/handoff/.
+`make handoff` writes the views of the final database into build/handoff/.
+None of them is kept in the repository.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Contents
    * - GDS
-     - the routed layout, with no TopMetal2 shape
+     - cleobury_rla.gds
+     - the routed layout with the kit's cell and SRAM layouts, no TopMetal2 shape
    * - LEF
-     - the abstract, with the signal pins and the feed points on TopMetal1
+     - cleobury_rla.lef
+     - signal pins on the west, east and south edges, VDD and VSS on
+       TopMetal1, obstructions over Metal1 to TopMetal1
    * - Liberty
-     - the timing model of the block
+     - cleobury_rla_slow.lib, cleobury_rla_typ.lib, cleobury_rla_fast.lib
+     - timing model of the func mode at each corner, port timing against
+       core_clk and host_clk, no supply pins
    * - netlist
+     - cleobury_rla.v
      - the final Verilog netlist with the scan chains
    * - SPEF
-     - the extracted parasitics
+     - cleobury_rla_slow.spef, cleobury_rla_typ.spef, cleobury_rla_fast.spef
+     - extracted parasitics at each corner
    * - SDC
-     - the constraints of the func and shift modes
+     - cleobury_rla_func.sdc, cleobury_rla_shift.sdc
+     - the constraints of each mode as read on the final database
+
+The SPEF is extracted with the kit's OpenRCX rules and the technology LEF's
+cut resistances. The kit's rules are nominal, so the slow and fast files scale
+the capacitance by 1.113 and 0.887, the spread of the kit's max and min rule
+sets against their own nominal set. The resistance is not scaled, as in the
+block's sign-off, although those rule sets also differ by 22.7% in metal
+resistance. The Liberty models, and the read-back below, use revision 0.1.3 of
+the kit's standard-cell Liberty, the one in the flow's platform with which the
+block was built and signed off. Read with revision 0.1.4 from the kit itself,
+the hand-off netlist of run R5 misses setup at slow by 0.43 ns instead of
+0.12 ns, and hold at fast by 0.03 ns where it otherwise passes by 4 ps. The
+chip must therefore time the block with revision 0.1.3.
+
+`make handoff-readback` reads the views back as chip integration does.
+OpenROAD reads the kit's technology LEF, the block's LEF and the three Liberty
+files, checks the pins, edges, layers and obstructions, and links a chip-level
+netlist that instantiates the block. OpenSTA then reads the netlist with each
+corner's SPEF and each mode's SDC. A warning of either tool, a net with loads
+but no parasitics, or a session that ends early fails the target.
+`make handoff-readback-bad` shows it failing on a LEF with a pin on
+TopMetal2 and on an SDC that names a missing port. The results are in
+runs/handoff_readback.txt.
+
+Sign-off status
+---------------
+
+The block is not signed off. Run R5's full sign-off ends SIGNOFF OPEN: every
+check passes except slack, clocks and electrical, which stand on the pending
+list, and the project's own electromigration check fails on the rail via
+stacks.
+
+.. list-table:: Open items at run R5
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - setup at slow in func
+     - -0.134 ns on 6 endpoints, in the spectrum power accumulator
+   * - clock pin slew at typical
+     - 266 ps against 150 ps at one register
+   * - slew and capacitance
+     - 6 pins over their slew limit, 2 scan-enable buffers over 300 fF in shift
+   * - electromigration of the Via1 to Via4 rail stacks at 1.25 times the
+       power
+     - 411% (VDD) and 334% (VSS) of 70% of the LEF limit, one VDD Metal1 rail
+       segment at 103%
+
+Run R6-base has not been through sign-off.
 
 Known limits
 ------------
@@ -244,7 +516,5 @@ These limits are the specification's.
 - A host that holds m_axis_tready at 0 loses nothing, but the read-outs stall,
   the spectrum engine stays busy, and fewer ramps are averaged and
   transformed.
-- Result packets already written whole into the link when host_rst_n is
-  asserted are lost without being counted.
 - ramp_marker follows the crossing sample by CORDIC_STAGES + 5 core cycles
   (15 at the built 10 stages), within the limit of 21.

@@ -25,7 +25,7 @@ define hash_stamp
 	@cmp -s $(1).new $(1) && rm -f $(1).new || mv $(1).new $(1)
 endef
 
-.PHONY: synth floorplan pdn place ci-place bad-floorplan bad-floorplan-ci check-floorplan check-floorplan-ci FORCE
+.PHONY: synth floorplan pdn place ci-place bad-floorplan bad-floorplan-ci bad-outline-ci check-floorplan check-floorplan-ci FORCE
 FORCE:
 
 synth: $(FLOW_BUILD)/1_synth.v
@@ -102,6 +102,13 @@ bad-floorplan-ci: $(FLOW_BUILD)/4_1_global_place.odb
 	CHECK_ODB=$(FLOW_BUILD)/4_1_global_place.odb BAD_ODB=$(FLOW_BUILD)/tests/flipped_macro_ci.odb $(OPENROAD_EXE) -no_init -no_splash -exit tests/cases/flip_macro.tcl > $(FLOW_BUILD)/logs/bad_floorplan_ci.log 2>&1
 	! CHECK_ODB=$(FLOW_BUILD)/tests/flipped_macro_ci.odb CHECK_NETLIST=$(FLOW_BUILD)/1_synth.v $(OPENROAD_EXE) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/logs/bad_floorplan_ci_check.log 2>&1
 	@grep -h "FAIL\|fail" $(FLOW_BUILD)/logs/bad_floorplan_ci_check.log | head -5
+
+# and with the die one site wider than the frozen outline
+bad-outline-ci: $(FLOW_BUILD)/4_1_global_place.odb
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/tests
+	CHECK_ODB=$(FLOW_BUILD)/4_1_global_place.odb BAD_ODB=$(FLOW_BUILD)/tests/grown_die_ci.odb $(OPENROAD_EXE) -no_init -no_splash -exit tests/cases/grow_die.tcl > $(FLOW_BUILD)/logs/bad_outline_ci.log 2>&1
+	! CHECK_ODB=$(FLOW_BUILD)/tests/grown_die_ci.odb CHECK_NETLIST=$(FLOW_BUILD)/1_synth.v $(OPENROAD_EXE) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/logs/bad_outline_ci_check.log 2>&1
+	@grep -h "FAIL" $(FLOW_BUILD)/logs/bad_outline_ci_check.log | head -5
 
 HANDOFF_DIR ?= build/handoff
 
@@ -195,14 +202,17 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/klayout.lyt $
 	mv $(@:.gds=.tmp.gds) $@
 	$(FLOW_PYTHON) $(FLOW_SCRIPTS)/layout_image.py $@ $(PLATFORM_DIR)/sg13g2.lyp $(FLOW_BUILD)/reports/layout.png
 
-# hand-off views, the liberty of each corner from a session of its own
-$(HANDOFF_DIR)/stamp: $(FLOW_BUILD)/6_final.gds $(FLOW_SCRIPTS)/handoff.tcl
+# hand-off views, the parasitics and liberty of each corner from a session of its own, then the
+# shift constraints on the slow corner's parasitics
+$(HANDOFF_DIR)/stamp: $(FLOW_BUILD)/6_final.gds $(FLOW_SCRIPTS)/handoff.tcl constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $(HANDOFF_DIR)
 	for corner in slow typ fast; do \
 	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) $(OPENROAD_EXE) -no_init -no_splash -threads $(FLOW_THREADS) \
 	    -exit $(FLOW_SCRIPTS)/handoff.tcl > $(FLOW_BUILD)/logs/handoff_$$corner.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/handoff_$$corner.log; exit 1; }; \
 	done
+	HANDOFF_CORNER=slow HANDOFF_MODE=shift HANDOFF_DIR=$(HANDOFF_DIR) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) $(OPENROAD_EXE) -no_init -no_splash -threads $(FLOW_THREADS) \
+	  -exit $(FLOW_SCRIPTS)/handoff.tcl > $(FLOW_BUILD)/logs/handoff_shift.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/handoff_shift.log; exit 1; }
 	cp $(FLOW_BUILD)/6_final.gds $(HANDOFF_DIR)/cleobury_rla.gds
 	cp $(FLOW_BUILD)/6_final.v $(HANDOFF_DIR)/cleobury_rla.v
-	cp $(FLOW_BUILD)/6_final.spef $(HANDOFF_DIR)/cleobury_rla.spef
+	rm -f $(HANDOFF_DIR)/cleobury_rla.spef $(HANDOFF_DIR)/cleobury_rla.sdc
 	touch $@
