@@ -2,11 +2,13 @@ Cleobury-RLA power grid
 =======================
 
 The grid carries VDD and VSS from five feed points per net, three on the north
-edge and two on the south, to every standard cell and SRAM macro. It uses
-Metal1, Metal5 and TopMetal1 only. TopMetal2 carries no shape of the block and
-is left to the chip, whose TopMetal2 straps land on the feed points. Figures
-that depend on the die width are given for the planned die of 2,245 x
-1,403 um and are marked planned. The die follows from the first synthesis.
+edge and two on the south, to every standard cell and SRAM macro of the frozen
+die (2,273.36 x 1,420.85 um, core from (20.16, 22.68) to (2,253.12,
+1,398.60) um). It uses Metal1, Metal5 and TopMetal1 only. TopMetal2 carries
+no shape of the block and is left to the chip, whose TopMetal2 straps land on
+the feed pins. The grid is built by flow/scripts/pdn.tcl. The tables give it
+as built in the layout of run R5, with coordinates in um from the die's
+south-west corner.
 
 Layers
 ------
@@ -19,40 +21,42 @@ Layers
      - Direction
      - Width
      - Pitch of one net
-     - Placement
+     - Offset
    * - Metal1
      - follow-pin rails on every row
      - horizontal
      - 0.44 um
-     - 7.56 um
-     - on the row boundaries (rows 3.78 um high), VDD and VSS alternating
+     - 7.56 um (rows 3.78 um high)
+     - VSS on the core's south edge (y = 22.68), VDD one row above
    * - Metal5
      - straps over the logic
      - horizontal
      - 1.0 um
      - 120.96 um (32 rows)
-     - VSS centred 39.19 um above the core's south edge, between two rails,
-       and VDD 60.48 um above it
+     - VSS centred at y = 61.87 (39.19 um above the core edge), VDD
+       60.48 um above it, between the outermost TopMetal1 straps of their
+       net and broken at the SRAMs
    * - Metal5
      - straps over each SRAM
      - horizontal
      - 3.0 um
      - 20 um
-     - centred 3 um above the macro's south edge, VDD and VSS alternating, across
-       the macro
+     - VSS centred 3 um above the macro's lower edge, VDD 10 um above it,
+       across the macro
    * - TopMetal1
      - straps over logic and macros
      - vertical
      - 5.0 um
      - 60 um
-     - VSS centred 15 um from the core's west edge and VDD 30 um east of it,
-       over the full core height
+     - VSS centred at x = 35.16 (15 um east of the core edge), VDD at
+       x = 65.16, 37 straps per net over the full core height
    * - TopMetal1
      - edge collectors
      - horizontal
      - 10 um
      -
-     - in the 20 um die margin, 4 um outside the core edge
+     - y = 1,402.60 to 1,412.60 (north) and 8.68 to 18.68 (south), 4 um
+       outside the core
    * - TopMetal1
      - feed pins
      - vertical
@@ -60,11 +64,10 @@ Layers
      -
      - from the collector to the die edge
 
-The Metal5 straps over the logic are kept sparse because Metal5 also carries
-signals there, and they stand between two rails to keep clear of the via
-landings of both nets. Over an SRAM, Metal5 is the only free signal layer and
-the straps are dense, because they reach the macro's Metal4 supply pins
-(VDD!, VDDARRAY! and VSS!). Both VDD! and VDDARRAY! are joined to VDD.
+Over an SRAM, Metal5 is the only free signal layer, so the straps there are
+dense and reach the macro's Metal4 supply pins (VDD!, VDDARRAY! and VSS!).
+Both VDD! and VDDARRAY! are joined to VDD. Over the logic, Metal5 also carries
+signals, so its straps are sparse.
 
 Vias
 ----
@@ -72,128 +75,135 @@ Vias
 .. list-table::
    :header-rows: 1
 
-   * - Connection
-     - Cuts at each crossing
-   * - Metal1 rail to TopMetal1 strap (too few cuts, see Budgets)
-     - stacked Via1 to Via4 arrays of 1 x 6, TopVia1 array of 1 x 5
-   * - Metal5 strap over the logic to TopMetal1 strap
+   * - Crossing
+     - Array at each crossing
+     - Crossings, VDD / VSS (run R5)
+   * - Metal1 rail and TopMetal1 strap
+     - stacked Via1 to Via4 arrays of 1 x 6 cuts, TopVia1 array of 1 x 5
+     - 4,077 / 4,134
+   * - Metal5 logic strap and TopMetal1 strap
      - TopVia1 array of 1 x 5
-   * - Metal5 strap over an SRAM to TopMetal1 strap
+     - 247 / 276
+   * - Metal5 SRAM strap and TopMetal1 strap
      - TopVia1 array of 3 x 5
-   * - SRAM Metal4 pin to Metal5 strap
-     - Via4 arrays of 6 x 6
-
-With the 10 um strap pitch that was first planned, a 512x64 macro got about
-31,000 Via4 cuts and 1,200 TopVia1 cuts per net; the 20 um pitch of the flow
-gives about half of that, still far above the need below. An SRAM
-draws about 10 mA at 1.25 times its peak power, which needs about 1,000 Via4
-cuts and 60 TopVia1 cuts at 70% of the per-um2 limit.
+     - 888 / 982
+   * - SRAM Metal4 pin and Metal5 strap
+     - Via4 array of 6 x 6, 4 x 6 where the strap overhangs the pin end
+     - 4,608 / 5,096
+   * - local reinforcement over the logic rows beside the SRAM pin edges
+       (Metal5 and TopMetal1)
+     - to be entered with the flow change that adds it
+     - not in run R5
 
 Feed points
 -----------
 
 Each feed point is a pair of TopMetal1 pins 10 um wide, VDD to the west and
 VSS to the east, 6 um apart, and the chip's TopMetal2 strap of each net lands
-on its own pin. A
-collector runs from each pin along the edge, west for VDD and east for VSS,
-over one sixth of the die width less 6 um (about 368 um, planned). Every
-TopMetal1 strap of the same net that ends under a collector is carried out to
-it, about six straps per collector.
+on its own pin. The pins run from y = 1,402.60 to the die edge on the north
+side and from the die edge to y = 18.68 on the south side. A collector runs
+from each pin along the edge, west for VDD and east for VSS, and every
+TopMetal1 strap of the same net whose centre lies under it is carried out to
+it.
 
-.. list-table:: Feed points (planned, for a die 2,245 um wide)
+.. list-table:: Feed points on the frozen die
    :header-rows: 1
 
-   * - Edge
-     - Centre
+   * - Edge, centre
      - VDD pin, x
+     - VDD collector, x, and straps joined
      - VSS pin, x
-     - VDD collector, x
-     - VSS collector, x
-   * - north
-     - 1/6 of the width, 374.2 um
-     - 361.2 to 371.2
-     - 377.2 to 387.2
-     - 20.0 to 371.2
-     - 377.2 to 745.3
-   * - north
-     - 1/2, 1,122.5 um
-     - 1,109.5 to 1,119.5
-     - 1,125.5 to 1,135.5
-     - 751.3 to 1,119.5
-     - 1,125.5 to 1,493.7
-   * - north
-     - 5/6, 1,870.8 um
-     - 1,857.8 to 1,867.8
-     - 1,873.8 to 1,883.8
-     - 1,499.7 to 1,867.8
-     - 1,873.8 to 2,225.0
-   * - south
-     - 1/3, 748.3 um
-     - 735.3 to 745.3
-     - 751.3 to 761.3
-     - 377.2 to 745.3
-     - 751.3 to 1,119.5
-   * - south
-     - 2/3, 1,496.7 um
-     - 1,483.7 to 1,493.7
-     - 1,499.7 to 1,509.7
-     - 1,125.5 to 1,493.7
-     - 1,499.7 to 1,867.8
+     - VSS collector, x, and straps joined
+   * - north, 1/6 (378.89)
+     - 365.90 to 375.90
+     - 20.00 to 375.90, 6 straps from 65.16 to 365.16
+     - 381.90 to 391.90
+     - 381.90 to 754.79, 6 straps from 395.16 to 695.16
+   * - north, 1/2 (1,136.68)
+     - 1,123.68 to 1,133.68
+     - 760.79 to 1,133.68, 6 straps from 785.16 to 1,085.16
+     - 1,139.68 to 1,149.68
+     - 1,139.68 to 1,512.58, 6 straps from 1,175.16 to 1,475.16
+   * - north, 5/6 (1,894.47)
+     - 1,881.47 to 1,891.47
+     - 1,518.58 to 1,891.47, 6 straps from 1,565.16 to 1,865.16
+     - 1,897.47 to 1,907.47
+     - 1,897.47 to 2,253.36, 5 straps from 1,955.16 to 2,195.16
+   * - south, 1/3 (757.79)
+     - 744.79 to 754.79
+     - 381.90 to 754.79, 6 straps from 425.16 to 725.16
+     - 760.79 to 770.79
+     - 760.79 to 1,133.68, 6 straps from 815.16 to 1,115.16
+   * - south, 2/3 (1,515.57)
+     - 1,502.58 to 1,512.58
+     - 1,139.68 to 1,512.58, 7 straps from 1,145.16 to 1,505.16
+     - 1,518.58 to 1,528.58
+     - 1,518.58 to 1,891.47, 6 straps from 1,535.16 to 1,835.16
 
-The collectors of one net alternate between the north and south edges, so
-each TopMetal1 strap is joined to a feed at one end. The VSS straps west of
-x = 377 um and the VDD straps east of x = 1,868 um lie under no collector of
-their net and are fed through the Metal5 straps and the rails.
+The collectors of one net alternate between the north and south edges, so a
+joined strap is fed at one end. Six VDD straps east of x = 1,891.47 and eight
+VSS straps (the six west of x = 381.90 and those at x = 755.16 and 1,895.16,
+which fall in the 6 um gaps between two collectors) are fed through the Metal5
+straps and the rails.
 
-Budgets
--------
+Drop and electromigration
+-------------------------
 
-Static IR drop must stay at or below 2% per net at 1.25 times the
-peak-workload power (24 mV of 1.20 V), and every strap and via below 70% of
-the technology LEF's DCCURRENTDENSITY at that power, with cut layers read per
-um2 of cut area. At the planned 85 mA per net the even share of a feed point is
-17 mA. A collector of 10 um (105 mA at 70%) and a strap of 5 um (52.5 mA)
-carry it with room to spare. A strap fed at one end that draws its share of
-2.3 mA evenly over the core height drops about 6.6 mV, and a collector that
-hands out 17 mA over 368 um drops about 6.6 mV, so a cell at the far end of a
-strap sees about 13 mV (planned), against 24 mV. Sign-off measured 0.52% (VDD)
-and 0.64% (VSS) at 63.9 mW on run R5, 0.80% at 1.25 times that power.
+Static IR drop must stay at or below 2% per net, and every strap and via below
+70% of the technology LEF's DCCURRENTDENSITY, both at 1.25 times the
+peak-workload power. Cut layers are read per um2 of cut area. The power is
+taken over the peak window of the Cleobury-RLA design plan (section Power
+grid). The figures below are from the layout of run R5 with its power and drop
+run again over that window (70.15 mW at the typical corner, 58.5 mA per net),
+and the currents and shares are at 1.25 times that power. A share is the
+fraction of the 70% limit that is used, so a share above 100% fails.
 
-The via stacks below the straps do not meet the current limit. The worst
-stacks carry the local load of clock repeaters, which the clock-tree stage
-lines up in the first row beside the SRAM pin edges (80 of them, drawing
-1.62 mA, along one rail pair at y = 915 to 919 um). A probe of the clock-tree
-database routed globally and with one detailed-route pass, at 64.5 mW from
-the workload, gave these figures against 70% of the limit at 1.25 times the
-power:
-
-.. list-table:: Grid variants on the probe
+.. list-table:: Drop and worst item of each layer, run R5 at the peak window
    :header-rows: 1
 
-   * - Variant
-     - Via1 to Via4 stacks, VDD / VSS
-     - TopVia1, VDD / VSS
-     - Metal2 resources, global-route overflow
-   * - six cuts a level, 2 um SRAM straps
-     - 524% / 401%
-     - 182% / 191%
-     - 179,433, none
-   * - twelve cuts a level, 3 um SRAM straps
-     - 289% / 224%
-     - 86% / 96%
-     - 163,318, overflow 14
-   * - as above, with 2.1 um Metal5 straps at 60.48 um over the logic
-     - 305% / 231%
-     - 84% / 94%
-     - 163,318, overflow 6
+   * - Figure
+     - VDD
+     - VSS
+   * - drop at the workload power
+     - 0.56% (6.72 mV)
+     - 0.71% (8.46 mV)
+   * - drop at 1.25 times it, limit 2%
+     - 0.70%
+     - 0.88%
+   * - worst node
+     - clock_repeater19250 at (1,164.44, 782.01)
+     - clkbuf_leaf_56_core_clk_regs at (54.68, 1,050.54)
+   * - Metal1 rail
+     - 102% at (784.5, 918.5)
+     - 73% at (319.7, 1,164.2)
+   * - Via1 to Via4 rail stack, 6 cuts a level
+     - 414% at (725.16, 918.54)
+     - 336% at (755.16, 914.76)
+   * - Metal5 strap, over an SRAM
+     - 34% at (367.2, 1,380.3)
+     - 35% at (389.3, 1,390.3)
+   * - TopVia1 array of 15 cuts, over an SRAM
+     - 95% at (365.16, 1,380.26)
+     - 108% at (395.16, 1,390.26)
+   * - TopMetal1 strap
+     - 19% at x = 365.16
+     - 22% at x = 395.16
+   * - largest feed pin current, at 1.25 times the power
+     - 17.8 mA (north, 1/6)
+     - 24.6 mA (north, 1/6)
 
-Denser Metal5 straps lowered the current that the stacks west of x = 377 um
-pass between the unfed VSS straps and the rails by only 13%. A TopMetal1 pitch
-of 30 um took 28% of the Metal2 tracks and did not finish global routing. The
-flow takes the 3 um SRAM straps, which bring TopVia1 under the limit, and keeps
-six cuts a level, because twelve left global-route overflow on the probe. The
-repeater rows would need about five times the cuts of the twelve-cut stacks,
-so the remedy lies in the clock tree, by spreading the repeaters over several
-rows, and it is not yet in the flow. On run R5's sign-off the check reads the
-stacks at 411% (VDD) and 334% (VSS), one VDD rail segment in a repeater row at
-103%, and TopVia1 at 86% (VDD) and 97% (VSS).
+The drop meets its limit with a margin of more than half. The rail via stacks
+fail under the row of clock repeaters beside the pin edges of the middle macro
+strip (y = 915 to 919 um), and so does the VDD rail segment there. The VSS
+TopVia1 array under the north-west VSS collector fails at the peak power
+(97% over the whole run). Its feed pin carries the most current of any
+(19.7 mA at the workload power against 8 to 11 mA at the other VSS pins),
+which points to the six VSS straps west of it that no collector joins and that
+draw their current through the Metal5 straps and the rails nearest to it.
+
+Figures over an SRAM rest on the macros' abstract models. Their power comes
+from the kit's Liberty at the typical corner and reaches the grid at the
+Metal4 pins of their LEF abstracts, so the Via4 arrays and the Metal5 and
+TopMetal1 straps over a macro are estimates, and the drop inside a macro is
+not seen. The grid variants that led to this grid are recorded in runs/, in
+the power grid variants record.

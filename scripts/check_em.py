@@ -6,6 +6,7 @@ import sys
 
 LOAD = 1.25
 SHARE = 0.70
+SUPPLY = 1.20
 BUCKET = 10.0
 TOLERANCE = 0.002
 
@@ -24,12 +25,14 @@ signoff = os.environ.get("EM_SIGNOFF", "build/signoff/cleobury_rla")
 ir_dir = os.environ.get("EM_IR", os.path.join(signoff, "ir"))
 database = os.environ.get("EM_ODB", os.path.join(signoff, "layout/final.odb"))
 report = os.path.join(signoff, "report.json")
+out_dir = os.environ.get("EM_OUT", "build/checks")
 pdk = os.environ.get("PDK_ROOT")
 if not pdk:
     fail("PDK_ROOT is not set")
 tech_lef = os.path.join(pdk, "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef")
 nets = ["VDD", "VSS"]
-for path in [report, database, tech_lef] + [os.path.join(ir_dir, f"{net}.current.csv") for net in nets]:
+for path in [report, database, tech_lef] + [os.path.join(ir_dir, f"{net}.{kind}.csv") for net in nets
+                                           for kind in ("current", "voltage")]:
     if not os.path.isfile(path):
         fail(f"{path} not found")
 
@@ -182,12 +185,40 @@ def width_across(box, horizontal):
     return box[3] - box[1] if horizontal else box[2] - box[0]
 
 
+macros = []
+for inst in block.getInsts():
+    if inst.getMaster().isBlock():
+        macros.append((inst.getName(), um_box(inst.getBBox())))
+
+
+def over_macro(x, y):
+    for name, box in macros:
+        if inside(box, x, y):
+            return name
+    return None
+
+
+# feed pins: the net's block pins on their highest layer, as signoff feeds them
+def feed_pins(name):
+    boxes = []
+    for bterm in block.findNet(name).getBTerms():
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                boxes.append((box.getTechLayer(), um_box(box)))
+    if not boxes:
+        fail(f"net {name} has no block pin to feed it")
+    top = max(layer.getRoutingLevel() for layer, _ in boxes)
+    return [(layer.getName(), box) for layer, box in boxes if layer.getRoutingLevel() == top]
+
+
 results = {}
+feeds = {}
 unmatched = []
 rows_read = 0
 nearby = 0
 for net in nets:
     index = net_shapes(net)
+    feeds[net] = [{"layer": layer, "box": box, "current": 0.0} for layer, box in feed_pins(net)]
     path = os.path.join(ir_dir, f"{net}.current.csv")
     with open(path) as handle:
         reader = csv.reader(handle)
@@ -206,6 +237,11 @@ for net in nets:
             rows_read += 1
             current = abs(current) * LOAD * 1000.0
             middle = ((x0 + x1) / 2, (y0 + y1) / 2)
+            for feed in feeds[net]:
+                first = layer0 == feed["layer"] and inside(feed["box"], x0, y0)
+                second = layer1 == feed["layer"] and inside(feed["box"], x1, y1)
+                if first != second:
+                    feed["current"] += current
             if layer0 == layer1:
                 if layer0 not in limits:
                     fail(f"{path}:{number} layer {layer0} has no limit in {tech_lef}")
@@ -222,7 +258,8 @@ for net in nets:
                 density = current / width
                 if key not in results or density > results[key]["density"]:
                     results[key] = {"density": density, "current": current, "width": width,
-                                    "where": f"({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f})"}
+                                    "where": f"({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f})",
+                                    "macro": over_macro(*middle)}
             else:
                 lower = tech.findLayer(layer0)
                 upper = tech.findLayer(layer1)
@@ -250,8 +287,10 @@ for net in nets:
             per_cut = shape["current"] / shape["cuts"]
             if key not in results or per_cut > results[key]["density"]:
                 box = shape["box"]
+                centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
                 results[key] = {"density": per_cut, "current": shape["current"], "cuts": shape["cuts"],
-                                "where": f"{shape['via']} at ({(box[0] + box[2]) / 2:.2f}, {(box[1] + box[3]) / 2:.2f})"}
+                                "where": f"{shape['via']} at ({centre[0]:.2f}, {centre[1]:.2f})",
+                                "macro": over_macro(*centre)}
 
 if rows_read == 0:
     fail(f"no rows in {ir_dir}")
@@ -272,6 +311,8 @@ for layer, limit in limits.items():
               f"{SHARE * limit['per_unit']:.4f} mA at {SHARE * 100:.0f}%")
 
 order = [layer.getName() for layer in tech.getLayers()]
+names = {"Metal1": "rail", "Metal5": "strap", "TopMetal1": "strap"}
+tables = {net: [] for net in nets}
 over = 0
 for key in sorted(results, key=lambda item: (item[0], order.index(item[1]), item[2])):
     net, layer, kind = key
@@ -282,9 +323,15 @@ for key in sorted(results, key=lambda item: (item[0], order.index(item[1]), item
     if kind == "via":
         text = (f"{net} {layer} worst via {result['cuts']} cuts, {result['current']:.4f} mA, "
                 f"{result['density']:.5f} mA per cut, {used * 100:.1f}% of {allowed:.4f}, {result['where']}")
+        item = f"{result['cuts']} cuts"
     else:
         text = (f"{net} {layer} worst {kind} {result['current']:.4f} mA over {result['width']:.3f} um, "
                 f"{result['density']:.4f} mA/um, {used * 100:.1f}% of {allowed:.3f}, {result['where']}")
+        item = f"{names.get(layer, 'via array metal') if kind == 'strap' else 'cell or macro pin'} {result['width']:.2f} um"
+    verdict = "not judged" if not judged else ("above the limit" if used >= 1.0 else "")
+    if result["macro"]:
+        verdict = f"{verdict}, on SRAM {result['macro']}".lstrip(", ")
+    tables[net].append((layer, item, result["where"], result["current"], used, verdict))
     if not judged:
         print(f"em: {text} (inside a cell or macro pin, not judged)")
     elif used >= 1.0:
@@ -294,21 +341,110 @@ for key in sorted(results, key=lambda item: (item[0], order.index(item[1]), item
         print(f"em: {text}")
 
 # static drop from signoff at the workload power, scaled to 1.25 times that power
-checks = json.load(open(report)).get("checks", {})
+document = json.load(open(report))
+checks = document.get("checks", {})
+figures = document.get("figures", {})
 items = {item.get("name"): item for item in checks.get("ir", {}).get("items", [])}
+power_items = {item.get("name"): item for item in checks.get("power", {}).get("items", [])}
+if "power_mw" not in figures or "total" not in power_items:
+    fail(f"no power figure in {report}")
+power = figures["power_mw"]
+window = next((note for note in checks["power"].get("notes", []) if note.startswith("activity is counted")),
+              "activity is counted over the whole run")
+print(f"em: {power:.2f} mW, {window}")
+drops = {}
 worst = 0.0
 for net in nets:
     item = items.get(f"drop/{net}")
-    match = re.match(r"([0-9.]+) %", item.get("text", "")) if item else None
+    match = re.match(r"([0-9.]+) %.*?([0-9.]+) mV", item.get("text", "")) if item else None
     if not match:
         fail(f"no drop/{net} figure in {report}")
-    drop = float(match.group(1))
+    drop, millivolts = float(match.group(1)), float(match.group(2))
     scaled = drop * LOAD
     worst = max(worst, scaled)
+    drops[net] = (drop, millivolts)
     print(f"ir: {net} drop {drop:.3f}% at the workload power, {scaled:.3f}% at {LOAD} times it (limit 2%)")
 if worst > 2.0:
     over += 1
     print(f"FAIL ir: drop {worst:.3f}% at {LOAD} times the workload power, over 2%")
+
+
+# worst node of a net from signoff's voltages: lowest on VDD, highest on VSS
+def worst_node(net):
+    path = os.path.join(ir_dir, f"{net}.voltage.csv")
+    found = None
+    with open(path) as handle:
+        reader = csv.reader(handle)
+        header = next(reader, None)
+        if header != ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]:
+            fail(f"{path} has the columns {header}")
+        for number, row in enumerate(reader, 2):
+            try:
+                volts = float(row[5])
+                drop = SUPPLY - volts if net == "VDD" else volts
+                place = (float(row[3]), float(row[4]))
+            except (ValueError, IndexError):
+                fail(f"{path}:{number} not understood: {','.join(row)}")
+            # fill cells tie with the cell beside them, which names the place better
+            filler = row[0].startswith("FILLER")
+            if found is None or drop > found["drop"] + 1e-7 or (drop > found["drop"] - 1e-7 and found["filler"] and not filler):
+                found = {"drop": drop, "volts": volts, "instance": row[0], "terminal": row[1], "layer": row[2],
+                         "place": place, "filler": filler}
+    if found is None:
+        fail(f"no rows in {path}")
+    return found
+
+
+# feed currents add up to the supply current of the power that signoff ran
+for net in nets:
+    total = sum(feed["current"] for feed in feeds[net]) / LOAD
+    expected = power / SUPPLY
+    if abs(total - expected) > 0.02 * expected:
+        fail(f"{net} feed pins carry {total:.2f} mA, not the {expected:.2f} mA of {power:.2f} mW at {SUPPLY} V")
+
+odb_input = next((path for path in document.get("inputs", []) if path.endswith(".odb")), database)
+die = um_box(block.getDieArea())
+os.makedirs(out_dir, exist_ok=True)
+for net in nets:
+    node = worst_node(net)
+    drop, millivolts = drops[net]
+    if abs(node["drop"] * 1000.0 - millivolts) > 0.05:
+        fail(f"{net} worst node drops {node['drop'] * 1000.0:.2f} mV, signoff gives {millivolts:.2f} mV")
+    lines = [
+        f"{net} grid at the peak workload, written by scripts/check_em.py (make check-em)",
+        "",
+        f"run         {document.get('name')} sign-off results in {signoff}, database {odb_input}",
+        f"power       {power_items['total']['text']}",
+        f"window      {window}",
+        f"SRAMs       {figures.get('macro_power_mw', float('nan')):.2f} mW of it, from the macros' "
+        "Liberty at the typical corner, drawn at the pins of their LEF abstracts",
+        f"limits      drop 2% and {SHARE * 100:.0f}% of DCCURRENTDENSITY at {LOAD} times the power; "
+        "cut layers per um2 of cut area",
+        "",
+        f"{'drop':<12}{'at the workload power':<26}at {LOAD} times it",
+        (f"{net:<12}{f'{drop:.3f}% ({millivolts:.2f} mV)':<26}"
+         f"{f'{drop * LOAD:.3f}% ({millivolts * LOAD:.2f} mV)':<26}{'above 2%' if drop * LOAD > 2.0 else ''}").rstrip(),
+        f"worst node  {node['instance']} {node['terminal']} on {node['layer']} at "
+        f"({node['place'][0]:.2f}, {node['place'][1]:.2f}), {node['volts']:.5f} V",
+        "",
+        f"worst strap or via array of each layer, currents at {LOAD} times the workload power",
+        f"{'layer':<11}{'item':<28}{'place':<58}{'current':>11}{'of 70%':>9}  note",
+    ]
+    for layer, item, where, current, used, verdict in tables[net]:
+        lines.append(f"{layer:<11}{item:<28}{where:<58}{current:>8.4f} mA{used * 100:>8.1f}%  {verdict}".rstrip())
+    lines += ["", "feed pins", f"{'edge':<7}{'pin':<52}{'at the workload power':>23}{f'at {LOAD} times it':>20}"]
+    total = 0.0
+    for feed in sorted(feeds[net], key=lambda item: (-item["box"][1], item["box"][0])):
+        box = feed["box"]
+        edge = "north" if box[1] > (die[1] + die[3]) / 2 else "south"
+        place = f"{feed['layer']} ({box[0]:.2f}, {box[1]:.2f}) to ({box[2]:.2f}, {box[3]:.2f})"
+        lines.append(f"{edge:<7}{place:<52}{feed['current'] / LOAD:>20.2f} mA{feed['current']:>17.2f} mA")
+        total += feed["current"]
+    lines.append(f"{'sum':<59}{total / LOAD:>20.2f} mA{total:>17.2f} mA")
+    path = os.path.join(out_dir, f"em_{net}.txt")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"em: report {path}")
 
 if over:
     fail(f"{over} layers or rails over their limit")

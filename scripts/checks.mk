@@ -34,16 +34,17 @@ check-tm2-bad:
 	TM2_GDS=$(CHECKS_BUILD)/tm2_bad/tm2_box.gds scripts/expect_fail.sh check-tm2-bad "FAIL tm2: shape on 134/" \
 	  $(CHECKS_BUILD)/tm2_bad/check.log $(or $(PYTHON_EXE),python3) scripts/check_tm2.py
 
-# electromigration and drop at 1.25 times the workload power, from signoff's ir results
+# electromigration and drop at 1.25 times the peak-workload power, from signoff's ir results;
+# writes em_VDD.txt and em_VSS.txt
 .PHONY: check-em check-em-bad
 EM_SIGNOFF ?= build/signoff/cleobury_rla
 check-em:
-	EM_SIGNOFF=$(EM_SIGNOFF) scripts/check_em.sh
+	EM_SIGNOFF=$(EM_SIGNOFF) EM_OUT=$(CHECKS_BUILD) scripts/check_em.sh
 
 check-em-bad:
 	rm -rf $(CHECKS_BUILD)/em_bad
 	$(or $(PYTHON_EXE),python3) tests/cases/em_raise_via.py $(EM_SIGNOFF)/ir $(CHECKS_BUILD)/em_bad/ir
-	EM_SIGNOFF=$(EM_SIGNOFF) EM_IR=$(CHECKS_BUILD)/em_bad/ir scripts/expect_fail.sh check-em-bad \
+	EM_SIGNOFF=$(EM_SIGNOFF) EM_IR=$(CHECKS_BUILD)/em_bad/ir EM_OUT=$(CHECKS_BUILD)/em_bad scripts/expect_fail.sh check-em-bad \
 	  "FAIL em: VDD Via4 worst via [0-9]+ cuts, 10.0000 mA" $(CHECKS_BUILD)/em_bad/check.log scripts/check_em.sh
 
 .PHONY: checks checks-bad

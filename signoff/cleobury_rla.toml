@@ -106,3 +106,8 @@ reason = "test_mode bypasses the reset synchronizers, so in shift the resets rea
 [power]
 # the grid is fed at its block pins, the five feed points a rail that the floorplan places
 workload = "test=workload"
+
+# peak window: from the first selected ramp's residual pass to its spectrum read-out, both
+# printed by the workload run (Cleobury-RLA design plan, section Power grid)
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"

@@ -1742,6 +1742,90 @@ module cleobury_rla_tb;
     end
   endfunction
 
+  // peak window of the workload for power
+  // the window opens once the first selected ramp's residual pass has surely begun, so the
+  // transform buffer is being written, and closes when that ramp's spectrum read-out begins,
+  // after its power accumulation. cycle c is the falling core_clk edge at c core periods.
+  function automatic void report_activity();
+    int first_ramp;
+    int last_ramp;
+    int selected;
+    int readout;
+    int from_cycle;
+    int to_cycle;
+    int captured;
+    int passed;
+    int averaged;
+    int logged;
+    int averager_readouts;
+    first_ramp = -1;
+    last_ramp = -1;
+    selected = -1;
+    readout = -1;
+    foreach (ramps[r])
+      if (ramps[r].workload) begin
+        if (first_ramp < 0)
+          first_ramp = r;
+        last_ramp = r;
+        if (selected < 0 && ramps[r].selected)
+          selected = r;
+      end
+    foreach (spectrum_done[k])
+      if (readout < 0 && spectrum_done[k].first_ramp == selected)
+        readout = k;
+    if (selected < 0 || readout < 0) begin
+      fail("workload: no selected ramp with its spectrum read-out, so no peak window");
+      return;
+    end
+    note($sformatf("activity: ramps %0d to %0d captured from cycle %0d to %0d", first_ramp, last_ramp,
+                   ramps[first_ramp].start_cycle, ramps[last_ramp].end_cycle));
+    note($sformatf("activity: each residual pass runs %0d cycles, starting %0d to %0d cycles after its ramp's last sample",
+                   ramps[first_ramp].length, RESIDUAL_EARLY, RESIDUAL_LATE));
+    foreach (spectrum_done[k])
+      if (ramps[spectrum_done[k].first_ramp].workload)
+        note($sformatf("activity: transform of ramp %0d from its residual pass after cycle %0d, spectrum read-out cycles %0d to %0d",
+                       spectrum_done[k].first_ramp, ramps[spectrum_done[k].first_ramp].end_cycle, spectrum_done[k].first_cycle,
+                       spectrum_done[k].last_cycle));
+    foreach (average_done[k])
+      note($sformatf("activity: ramps %0d to %0d averaged, read-out cycles %0d to %0d", average_done[k].first_ramp,
+                     average_done[k].last_ramp, average_done[k].first_cycle, average_done[k].last_cycle));
+
+    from_cycle = ramps[selected].end_cycle + RESIDUAL_LATE;
+    to_cycle = spectrum_done[readout].first_cycle;
+    captured = 0;
+    passed = 0;
+    averaged = 0;
+    logged = 0;
+    averager_readouts = 0;
+    foreach (ramps[r]) begin
+      if (!ramps[r].workload)
+        continue;
+      if (ramps[r].start_cycle >= from_cycle && ramps[r].end_cycle <= to_cycle)
+        captured++;
+      if (ramps[r].end_cycle + RESIDUAL_LATE >= from_cycle && ramps[r].end_cycle + RESIDUAL_EARLY + ramps[r].length <= to_cycle) begin
+        passed++;
+        averaged += ramps[r].averaged;
+      end
+      if (ramps[r].received && ramps[r].received_cycle >= from_cycle && ramps[r].received_cycle <= to_cycle)
+        logged++;
+    end
+    foreach (average_done[k])
+      if (average_done[k].first_cycle >= from_cycle && average_done[k].last_cycle <= to_cycle)
+        averager_readouts++;
+    note($sformatf("peak window: cycles %0d to %0d, %0d ramps captured, %0d residual passes (%0d averaged), %0d averager read-outs, %0d log entries, and the transform of ramp %0d",
+                   from_cycle, to_cycle, captured, passed, averaged, averager_readouts, logged, selected));
+
+    // every unit and memory busy inside the window, and ramps on both sides of it
+    if (ramps[first_ramp].start_cycle >= from_cycle || ramps[last_ramp].end_cycle <= to_cycle)
+      fail("peak window is not inside the back-to-back ramps");
+    if (captured < 8 || passed < 8 || averaged == 0 || logged < 8)
+      fail("peak window holds too few captures, residual passes, averaged ramps or log entries");
+    if (spectrum_done[readout].first_cycle < ramps[selected].end_cycle + RESIDUAL_EARLY + ramps[selected].length + TRANSFORM_MIN)
+      fail("spectrum read-out came before the transform could finish");
+    $display("FIGURE peak_from_ns %0d", int'($ceil(from_cycle * core_period)));
+    $display("FIGURE peak_to_ns %0d", int'($floor(to_cycle * core_period)));
+  endfunction
+
   task automatic finish_run();
     checking = 0;
     flag_pass();
@@ -1759,8 +1843,10 @@ module cleobury_rla_tb;
                  average_done[k].first_ramp, average_done[k].last_ramp, average_done[k].count, average_done[k].first_cycle,
                  average_done[k].last_cycle, average_done[k].dropped ? ", dropped" : "");
     end
-    if (test_name == "workload")
+    if (test_name == "workload") begin
+      report_activity();
       report_figure();
+    end
     $display("[%0s] checked:", test_name);
     foreach (checked_items[k])
       $display("[%0s]   %0s", test_name, checked_items[k]);

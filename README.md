@@ -32,12 +32,12 @@ sign-off run recorded in runs/signoff.csv.
 | SRAM clock ahead of its read registers | 0.5 to 1.0 ns | 0.51 to 0.91 ns (placement estimates after the tree) | R4 and R5 |
 | Throughput figure fit_samples_per_kcycle | >= 941 | 943 (sustained workload bench) | R5 |
 | Marker latency | <= 21 cycles | 15 cycles (CORDIC_STAGES + 5) on every ramp of every bench run | bench at c49375d |
-| Planned size | about 31,000 cells, limit 62,000 | 36,699 logic cells at synthesis (45,735 with buffers) | R5 |
+| Planned size | about 31,000 cells, corrected at the first synthesis to about 36,700 logic cells at CORDIC_STAGES = 10; limit 62,000 | 36,699 logic cells at synthesis (45,735 with buffers) | R5 |
 | Starting utilization | 56% | 56.21% | R5 |
 | Outline | 1.6:1 | 2,273.36 x 1,420.85 um | R5 |
-| Power over the sustained workload | | 63.9 mW at typical | R5 |
-| Static IR drop at the workload power | <= 1.6% (2% at 1.25 x) | 0.52% VDD, 0.64% VSS at 63.9 mW (0.66% and 0.80% at 1.25 x) | R5 |
-| Electromigration at 1.25 x power | < 70% of the LEF limit | Via1 to Via4 rail stacks at 411% (VDD) and 334% (VSS), one VDD rail segment at 103%; TopVia1 at 97% and every strap pass | R5, check-em |
+| Power at the peak workload | back-to-back ramps, transform running, every SRAM active | 70.15 mW at typical over 16.3 to 119.9 us of the workload run (63.9 mW over the whole run) | R5 layout, peak window |
+| Static IR drop at the peak-workload power | <= 1.6% (2% at 1.25 x) | 0.56% VDD, 0.71% VSS at 70.15 mW (0.70% and 0.88% at 1.25 x) | R5 layout, peak window |
+| Electromigration at 1.25 x peak power | < 70% of the LEF limit | Via1 to Via4 rail stacks at 414% (VDD) and 336% (VSS), one VDD rail segment at 102%, one VSS TopVia1 array at 108%; every strap passes | R5 layout, peak window, check-em |
 | Coverage of lines and branches | >= 90% | 98.9% of lines, 98.3% of branches | R5 |
 | Mutants | 26 of 30 and 14 of 20 caught | passed, three survivors explained in runs/r1_signoff.rst | R5 |
 | LVS | clean | passed (the SRAMs as the kit's black boxes) | R5 |
@@ -58,6 +58,11 @@ Closed:
   self-checking bench (eight runs), coverage and mutant bars.
 - RTL freeze at commit c49375d with the outline of doc/plan.rst (die
   2,273.36 x 1,420.85 um, 3.23 mm2, at a starting utilization of 56.21%).
+- Size: the first synthesis put the block over the planned 31,000 cells at
+  every allowed CORDIC_STAGES (runs S0 and P1, runs/s0_p1_size.rst), so it is
+  built at 10 stages and the planned size is corrected to the measured figure
+  of about 36,700 logic cells (36,699 for the frozen RTL). Nothing was padded
+  and no function was cut.
 - Constraints for the func and shift modes, and the flow from synthesis through
   scan stitching (8 chains), clock trees, two rounds of repair on sign-off's
   parasitics, fill, GDS and the hand-off views.
@@ -82,16 +87,15 @@ Open (each stands in signoff/pending with its figure):
 - One register clock pin at 266 ps against 150 ps at typical: its clock repeater
   fell on the middle macro strip and was legalized to the row above it, so it
   drives the register across the strip.
-- Electromigration of the rail via stacks (the project's own check): Via1 to
-  Via4 rail stacks at 411% (VDD) and 334% (VSS) of 70% of the LEF limit at
-  1.25 times the power, and one VDD rail segment at 103%. The stacks under rows
-  of clock repeaters beside the SRAM pin edges carry most of the current;
-  three grid variants on a probe are in doc/grid.rst, and the remedy lies in
-  spreading the repeaters. TopVia1 and the straps pass, and so does the drop
-  at 1.25 times the power.
-- Size: 36,699 logic cells against about 31,000 planned, at the smallest
-  allowed CORDIC_STAGES; the fitter held about 17,500 of them at run P1
-  (runs/s0_p1_size.rst).
+- Electromigration (the project's own check), on R5's layout at 1.25 times
+  the peak-workload power: Via1 to Via4 rail stacks at 414% (VDD) and 336%
+  (VSS) of 70% of the LEF limit, one VDD rail segment at 102%, and the VSS
+  TopVia1 array under the north-west VSS collector at 108% (97% over the whole
+  run). The stacks under rows of clock repeaters beside the SRAM pin edges
+  carry most of the current; the grid variants tried on a probe are in
+  runs/grid_history.rst. The straps pass, and so does the drop at 1.25 times
+  the power. The figures over the SRAMs rest on their Liberty power and LEF
+  abstracts.
 - `make signoff` ran end to end from an empty folder at commit bb91f7d (run R4);
   at the current commit, with the second repair round, it has not run end to
   end.
