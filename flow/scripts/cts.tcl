@@ -37,12 +37,427 @@ foreach inst [sram_instances] {
 # tree: leaves of eight for the fanout limit
 # buffers 200 um apart rather than 100 take about 0.4 ns off every register's insertion delay, because
 # the trunk crosses the die on buffered wire and the gated branches are balanced by delay buffers above them
+# the clock gates form the tree builder's macro tree, whose clusters may span 1.6 mm by default, so
+# that on run R6 a gate hung on a buffer 1.8 mm away behind six repeaters and its registers were
+# clocked 0.7 ns after those of the paths they capture
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 200 \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 100 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -repair_clock_nets
 set ::clock_tree_built 1
 read_sdc $func_sdc
 free_scan_enable
 estimate_parasitics -placement
+
+# clock cells are kept off the macro strips and their halos, and spread so that each stretch of rail
+# between two via stacks feeds at most one of them, since on run R5 rows of clock cells
+# beside the sram pin edges put the rail via stacks under them at four times their current limit
+set clock_block [ord::get_db_block]
+set clock_dbu [$clock_block getDbUnitsPerMicron]
+set clock_core [$clock_block getCoreArea]
+set clock_core_x0 [expr {[$clock_core xMin] / double($clock_dbu)}]
+set clock_core_y0 [expr {[$clock_core yMin] / double($clock_dbu)}]
+set clock_core_x1 [expr {[$clock_core xMax] / double($clock_dbu)}]
+set clock_core_y1 [expr {[$clock_core yMax] / double($clock_dbu)}]
+set clock_row_height 3.78
+set clock_stretch 30.0
+set clock_stretch_limit 1
+
+# macros with their halo and a little more, in um
+set clock_keepout {}
+foreach inst [sram_instances] {
+  set box [$inst getBBox]
+  lappend clock_keepout [list [expr {[$box xMin] / double($clock_dbu) - 12.0}] [expr {[$box yMin] / double($clock_dbu) - 12.0}] \
+    [expr {[$box xMax] / double($clock_dbu) + 12.0}] [expr {[$box yMax] / double($clock_dbu) + 12.0}]]
+}
+
+proc clock_blocked {x y} {
+  foreach box $::clock_keepout {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# rows as {y x0 x1} in um, the segments that cut_rows left between the macros
+set clock_rows {}
+foreach row [$clock_block getRows] {
+  set box [$row getBBox]
+  lappend clock_rows [list [expr {[$box yMin] / double($clock_dbu)}] [expr {[$box xMin] / double($clock_dbu)}] [expr {[$box xMax] / double($clock_dbu)}] [$row getOrient]]
+}
+
+# a cell in row r draws on rails r and r + 1; stretches are counted per rail, 30 um long, the
+# spacing of the topmetal1 straps of the two nets
+proc clock_rail_keys {x y} {
+  set rail [expr {int(round(($y - $::clock_core_y0) / $::clock_row_height))}]
+  set stretch [expr {int(floor(($x - $::clock_core_x0 - 15.0) / $::clock_stretch))}]
+  return [list $rail,$stretch [expr {$rail + 1}],$stretch]
+}
+
+proc clock_room {x y} {
+  foreach key [clock_rail_keys $x $y] {
+    if {[dict exists $::clock_rail_load $key] && [dict get $::clock_rail_load $key] >= $::clock_stretch_limit} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc clock_take {x y} {
+  foreach key [clock_rail_keys $x $y] {
+    dict incr ::clock_rail_load $key
+  }
+}
+
+proc clock_release {x y} {
+  foreach key [clock_rail_keys $x $y] {
+    if {[dict exists $::clock_rail_load $key]} {
+      dict incr ::clock_rail_load $key -1
+    }
+  }
+}
+
+# nearest site of a logic row, outside every keep-out, on a rail stretch with room; x and y are
+# the wanted lower-left corner in um
+proc clock_site {x y width} {
+  set best {}
+  set best_distance 1e9
+  foreach row $::clock_rows {
+    lassign $row row_y row_x0 row_x1 orient
+    set dy [expr {abs($row_y - $y)}]
+    if {$dy >= $best_distance} continue
+    set candidates [list $x]
+    set first [expr {floor(($x - $::clock_core_x0 - 15.0) / $::clock_stretch)}]
+    for {set k 1} {$k <= 3} {incr k} {
+      lappend candidates [expr {$::clock_core_x0 + 15.0 + ($first - $k + 1) * $::clock_stretch - $width - 0.5}]
+      lappend candidates [expr {$::clock_core_x0 + 15.0 + ($first + $k) * $::clock_stretch + 0.5}]
+    }
+    foreach cx $candidates {
+      set cx [expr {min(max($cx, $row_x0), $row_x1 - $width)}]
+      set cx [expr {$row_x0 + floor(($cx - $row_x0) / 0.48) * 0.48}]
+      if {$cx < $row_x0} continue
+      set distance [expr {abs($cx - $x) + $dy}]
+      if {$distance >= $best_distance} continue
+      if {[clock_blocked $cx $row_y] || [clock_blocked [expr {$cx + $width}] [expr {$row_y + $::clock_row_height}]]} continue
+      if {![clock_room [expr {$cx + $width / 2.0}] $row_y]} continue
+      set best [list $cx $row_y $orient]
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no free site for a clock cell near $x $y"
+  }
+  return $best
+}
+
+# move a placed clock cell to its site and count it
+proc clock_place {inst x y} {
+  set width [expr {[[$inst getMaster] getWidth] / double($::clock_dbu)}]
+  lassign [clock_site [expr {$x - $width / 2.0}] $y $width] sx sy orient
+  $inst setLocation [expr {round($sx * $::clock_dbu)}] [expr {round($sy * $::clock_dbu)}]
+  $inst setOrient $orient
+  $inst setPlacementStatus PLACED
+  clock_take [expr {$sx + $width / 2.0}] $sy
+}
+
+# shortest path through the free part of the core on a 20 um grid, as a list of points in um
+set clock_grid 20.0
+set clock_nx [expr {int(ceil(($clock_core_x1 - $clock_core_x0) / $clock_grid))}]
+set clock_ny [expr {int(ceil(($clock_core_y1 - $clock_core_y0) / $clock_grid))}]
+set clock_free {}
+for {set i 0} {$i < $clock_nx} {incr i} {
+  for {set j 0} {$j < $clock_ny} {incr j} {
+    set x [expr {$clock_core_x0 + ($i + 0.5) * $clock_grid}]
+    set y [expr {$clock_core_y0 + ($j + 0.5) * $clock_grid}]
+    if {![clock_blocked $x $y]} {
+      dict set clock_free $i,$j 1
+    }
+  }
+}
+
+proc clock_node {x y} {
+  set i [expr {min(max(int(($x - $::clock_core_x0) / $::clock_grid), 0), $::clock_nx - 1)}]
+  set j [expr {min(max(int(($y - $::clock_core_y0) / $::clock_grid), 0), $::clock_ny - 1)}]
+  for {set r 0} {$r < 20} {incr r} {
+    for {set di -$r} {$di <= $r} {incr di} {
+      foreach dj [list [expr {$r - abs($di)}] [expr {abs($di) - $r}]] {
+        if {[dict exists $::clock_free [expr {$i + $di}],[expr {$j + $dj}]]} {
+          return [list [expr {$i + $di}] [expr {$j + $dj}]]
+        }
+      }
+    }
+  }
+  error "no free grid node near $x $y"
+}
+
+proc clock_path {x0 y0 x1 y1} {
+  lassign [clock_node $x0 $y0] si sj
+  lassign [clock_node $x1 $y1] ti tj
+  set parent [dict create $si,$sj {}]
+  set queue [list [list $si $sj]]
+  set head 0
+  while {$head < [llength $queue]} {
+    lassign [lindex $queue $head] i j
+    incr head
+    if {$i == $ti && $j == $tj} break
+    foreach {di dj} {1 0 -1 0 0 1 0 -1} {
+      set key [expr {$i + $di}],[expr {$j + $dj}]
+      if {![dict exists $::clock_free $key] || [dict exists $parent $key]} continue
+      dict set parent $key $i,$j
+      lappend queue [list [expr {$i + $di}] [expr {$j + $dj}]]
+    }
+  }
+  set points [list [list $x1 $y1]]
+  set key $ti,$tj
+  while {$key ne ""} {
+    lassign [split $key ,] i j
+    lappend points [list [expr {$::clock_core_x0 + ($i + 0.5) * $::clock_grid}] [expr {$::clock_core_y0 + ($j + 0.5) * $::clock_grid}]]
+    if {![dict exists $parent $key]} {
+      error "no free path from $x0 $y0 to $x1 $y1"
+    }
+    set key [dict get $parent $key]
+  }
+  lappend points [list $x0 $y0]
+  return [lreverse $points]
+}
+
+# points at equal spacing along a path, count of them, inner points only
+proc clock_path_points {points count} {
+  set total 0.0
+  set lengths {}
+  for {set k 1} {$k < [llength $points]} {incr k} {
+    lassign [lindex $points [expr {$k - 1}]] ax ay
+    lassign [lindex $points $k] bx by
+    set step [expr {abs($bx - $ax) + abs($by - $ay)}]
+    lappend lengths $step
+    set total [expr {$total + $step}]
+  }
+  set found {}
+  for {set n 1} {$n <= $count} {incr n} {
+    set target [expr {$total * $n / ($count + 1.0)}]
+    set walked 0.0
+    for {set k 1} {$k < [llength $points]} {incr k} {
+      set step [lindex $lengths [expr {$k - 1}]]
+      if {$walked + $step >= $target} {
+        lassign [lindex $points [expr {$k - 1}]] ax ay
+        lassign [lindex $points $k] bx by
+        set t [expr {$step > 0 ? ($target - $walked) / $step : 0.0}]
+        lappend found [list [expr {$ax + ($bx - $ax) * $t}] [expr {$ay + ($by - $ay) * $t}]]
+        break
+      }
+      set walked [expr {$walked + $step}]
+    }
+  }
+  return [list $total $found]
+}
+
+# every buffer and gate that drives a clock net
+proc clock_cells {} {
+  set found {}
+  foreach net [clock_tree_nets] {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set cell [get_cells -of_objects $driver]
+    set lib_cell [get_lib_cells -of_objects $cell]
+    if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+      dict set found [get_full_name $cell] [sta::sta_to_db_inst $cell]
+    }
+  }
+  foreach gate [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1"] {
+    dict set found [get_full_name $gate] [sta::sta_to_db_inst $gate]
+  }
+  return [dict values $found]
+}
+
+proc clock_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::clock_dbu}] [expr {[$box yMin] / double($::clock_dbu)}]]
+}
+
+# counts of the clock cells as they stand; with spread set, a buffer on a full stretch or in a
+# keep-out moves to the nearest site with room
+proc count_clock_cells {spread} {
+  set ::clock_rail_load {}
+  set moved 0
+  set crowded {}
+  foreach inst [clock_cells] {
+    lassign [clock_centre $inst] x y
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" || ([clock_room $x $y] && ![clock_blocked $x $y])} {
+      clock_take $x $y
+    } else {
+      lappend crowded $inst
+    }
+  }
+  foreach inst $crowded {
+    lassign [clock_centre $inst] x y
+    if {$spread} {
+      clock_place $inst $x $y
+      incr moved
+    } else {
+      clock_take $x $y
+    }
+  }
+  return $moved
+}
+
+
+# path lengths in um from one point to every free grid node
+proc clock_distances {x y} {
+  lassign [clock_node $x $y] si sj
+  set distance [dict create $si,$sj 0]
+  set queue [list [list $si $sj]]
+  set head 0
+  while {$head < [llength $queue]} {
+    lassign [lindex $queue $head] i j
+    incr head
+    set next [expr {[dict get $distance $i,$j] + 1}]
+    foreach {di dj} {1 0 -1 0 0 1 0 -1} {
+      set key [expr {$i + $di}],[expr {$j + $dj}]
+      if {![dict exists $::clock_free $key] || [dict exists $distance $key]} continue
+      dict set distance $key $next
+      lappend queue [list [expr {$i + $di}] [expr {$j + $dj}]]
+    }
+  }
+  return $distance
+}
+
+proc clock_buffer_input {cell} {
+  return [get_pins -of_objects $cell -filter "direction == input"]
+}
+
+# the tree builder places its tips where the topology wants them and moves them off the macros,
+# so a leaf buffer can hang on a tip beyond a macro strip, up to 750 um away by the channels; each
+# leaf joins the tip of its own tree and level that gives it the earliest clock, counting 0.55 ns a
+# millimetre of buffered wire, with at most eight loads a tip
+proc regroup_clock_leaves {} {
+  set leaves {}
+  foreach net [clock_tree_nets] {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set leaf [get_cells -of_objects $driver]
+    if {![get_property [get_lib_cells -of_objects $leaf] is_buffer]} continue
+    set buffered 0
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $load]] is_buffer]} {
+        set buffered 1
+      }
+    }
+    if {$buffered} continue
+    set tip_net [get_nets -of_objects [clock_buffer_input $leaf]]
+    set tip_driver [get_pins -quiet -of_objects $tip_net -filter "direction == output"]
+    if {[llength $tip_driver] != 1} continue
+    set tip [get_cells -of_objects $tip_driver]
+    if {![get_property [get_lib_cells -of_objects $tip] is_buffer]} continue
+    # tree and depth of the tip
+    set depth 0
+    set up $tip
+    while {1} {
+      set up_net [get_nets -of_objects [clock_buffer_input $up]]
+      set up_driver [get_pins -quiet -of_objects $up_net -filter "direction == output"]
+      if {[llength $up_driver] != 1} {
+        set root [get_full_name $up_net]
+        break
+      }
+      set up_cell [get_cells -of_objects $up_driver]
+      if {![get_property [get_lib_cells -of_objects $up_cell] is_buffer]} {
+        set root [get_full_name $up_net]
+        break
+      }
+      set up $up_cell
+      incr depth
+    }
+    lappend leaves [list $leaf $tip "$root/$depth"]
+  }
+
+  # tips by tree and level, with their loads and arrivals
+  set tips {}
+  foreach item $leaves {
+    lassign $item leaf tip key
+    set name [get_full_name $tip]
+    if {![dict exists $tips $key $name]} {
+      set tip_net [get_nets -of_objects [get_pins -of_objects $tip -filter "direction == output"]]
+      lassign [clock_centre [sta::sta_to_db_inst $tip]] x y
+      dict set tips $key $name [dict create cell $tip net $tip_net x $x y $y \
+        arrival [get_property [get_pins -of_objects $tip -filter "direction == output"] arrival_max_rise] \
+        loads [llength [get_pins -of_objects $tip_net -filter "direction == input"]] distances {}]
+    }
+  }
+
+  set moved 0
+  foreach item $leaves {
+    lassign $item leaf tip key
+    if {[dict size [dict get $tips $key]] < 2} continue
+    lassign [clock_centre [sta::sta_to_db_inst $leaf]] x y
+    lassign [clock_node $x $y] i j
+    set best ""
+    set best_cost 1e9
+    set current_cost 1e9
+    dict for {name data} [dict get $tips $key] {
+      if {![llength [dict get $data distances]]} {
+        dict set tips $key $name distances [clock_distances [dict get $data x] [dict get $data y]]
+        set data [dict get $tips $key $name]
+      }
+      set distances [dict get $data distances]
+      if {![dict exists $distances $i,$j]} continue
+      set cost [expr {[dict get $data arrival] + 0.55e-3 * $::clock_grid * [dict get $distances $i,$j]}]
+      if {$name eq [get_full_name $tip]} {
+        set current_cost $cost
+      } elseif {[dict get $data loads] >= 8} {
+        continue
+      }
+      if {$cost < $best_cost} {
+        set best $name
+        set best_cost $cost
+      }
+    }
+    if {$best eq "" || $best eq [get_full_name $tip] || $best_cost > $current_cost - 0.05} continue
+    set input [sta::sta_to_db_pin [clock_buffer_input $leaf]]
+    $input disconnect
+    $input connect [sta::sta_to_db_net [dict get $tips $key $best net]]
+    dict set tips $key $best loads [expr {[dict get $tips $key $best loads] + 1}]
+    set old [get_full_name $tip]
+    dict set tips $key $old loads [expr {[dict get $tips $key $old loads] - 1}]
+    incr moved
+  }
+  puts "clock leaves moved to a nearer tip: $moved of [llength $leaves]"
+  return $moved
+}
+
+estimate_parasitics -placement
+regroup_clock_leaves
+estimate_parasitics -placement
+
+# a rail via stack with a clock cell within 30 um on each side gets half as many cuts again, since
+# a stack of six cuts carries about two clock buffers within 70% of its current limit at 1.25 times
+# the peak power; widening every stack next to a clock cell, or doubling the cuts, left global routing
+# with overflow at the mouths of the vertical channel
+proc widen_clock_stacks {columns} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach [expr {round(30.0 * $dbu)}]
+  set rails {}
+  foreach inst [clock_cells] {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    dict lappend rails [$box yMin] $x
+    dict lappend rails [$box yMax] $x
+  }
+  set chosen {}
+  foreach stack [rail_stacks] {
+    lassign $stack net_name x y
+    if {![dict exists $rails $y]} continue
+    set near 0
+    foreach cx [dict get $rails $y] {
+      if {abs($cx - $x) <= $reach} {
+        incr near
+      }
+    }
+    if {$near >= 2} {
+      lappend chosen $stack
+    }
+  }
+  puts "rail via stacks beside clock cells widened to $columns cuts: [llength $chosen], [widen_rail_stacks $chosen $columns] arrays"
+}
 
 # each macro clock pin joins the tree net that leads its read registers by about 0.75 ns, through two
 # buffers, because read data arrives 6.4 to 6.6 ns after the macro clock at the slow corner
@@ -86,24 +501,24 @@ proc input_net {cell} {
 }
 
 proc place_beside {cell net} {
-  set location [[sta::sta_to_db_inst [driver_of $net]] getLocation]
-  set inst [sta::sta_to_db_inst $cell]
-  $inst setLocation [lindex $location 0] [lindex $location 1]
-  $inst setPlacementStatus PLACED
+  lassign [clock_centre [sta::sta_to_db_inst [driver_of $net]]] x y
+  clock_place [sta::sta_to_db_inst $cell] $x $y
 }
 
 # the buffers stand just outside the halo, in front of the clock pins, each fed by a second buffer
 # beside the driver of its tree net; the tree nets are trunks that reach up to 1.3 mm from the
 # macros, and a wire that long on a trunk slowed every register below it by up to 0.5 ns
 estimate_parasitics -placement
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+count_clock_cells 0
 foreach inst [sram_instances] {
   lassign [[$inst findITerm A_CLK] getAvgXY] found x y
   set box [$inst getBBox]
-  set y [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - 15 * $dbu : [$box yMax] + 15 * $dbu}]
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [$inst getName]/A_CLK] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name [$inst getName]_clock
+  set x [expr {double($x) / $clock_dbu}]
+  set y [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] / double($clock_dbu) - 20.0 : [$box yMax] / double($clock_dbu) + 16.0}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [$inst getName]/A_CLK] -location [list $x $y] \
+    -buffer_name [$inst getName]_clock
   set macro_buffer [driver_of [get_nets -of_objects [get_pins [$inst getName]/A_CLK]]]
+  clock_place [sta::sta_to_db_inst $macro_buffer] $x $y
   set tree_net [input_net $macro_buffer]
   insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins -of_objects $macro_buffer -filter "direction == input"] \
     -buffer_name [$inst getName]_clock_tap -net_name [$inst getName]_clock_tap_net
@@ -114,10 +529,10 @@ estimate_parasitics -placement
 # leaves over the fanout limit, and long clock wires
 split_clock_leaves
 
-# clock wires longer than 300 um get repeaters on the straight line to their load, since the tree
-# builder left leaves up to 1.4 mm from their buffers and their slew broke the clock limit
+# clock wires longer than 300 um get repeaters along a path through the logic bands and the
+# channels, since the tree builder left leaves up to 1.4 mm from their buffers and their slew broke
+# the clock limit, and a repeater on the straight line can fall on a macro strip
 proc repeat_clock_wires {reach} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set repeated 0
   set nets {}
   set sinks [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"]
@@ -138,21 +553,31 @@ proc repeat_clock_wires {reach} {
       set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
     }
   }
+  count_clock_cells 0
   dict for {name net} $nets {
     set driver [get_pins -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} continue
     lassign [lrange [[sta::sta_to_db_pin $driver] getAvgXY] 1 2] x0 y0
+    set x0 [expr {$x0 / double($::clock_dbu)}]
+    set y0 [expr {$y0 / double($::clock_dbu)}]
     foreach load [get_pins -of_objects $net -filter "direction == input"] {
       lassign [lrange [[sta::sta_to_db_pin $load] getAvgXY] 1 2] x1 y1
-      set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+      set x1 [expr {$x1 / double($::clock_dbu)}]
+      set y1 [expr {$y1 / double($::clock_dbu)}]
+      if {abs($x1 - $x0) + abs($y1 - $y0) <= $reach} continue
+      set points [clock_path $x0 $y0 $x1 $y1]
+      set length [lindex [clock_path_points $points 0] 0]
       set count [expr {int(ceil($length / $reach)) - 1}]
+      if {$count < 1} continue
+      set positions [lindex [clock_path_points $points $count] 1]
       set target $load
-      for {set k $count} {$k >= 1} {incr k -1} {
-        set x [expr {($x0 + ($x1 - $x0) * $k / ($count + 1.0)) / $dbu}]
-        set y [expr {($y0 + ($y1 - $y0) * $k / ($count + 1.0)) / $dbu}]
-        set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $target -location [list $x $y] \
-          -buffer_name clock_repeater -net_name clock_repeater_net]
-        set target [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $target] -filter "direction == output"]] -filter "direction == input"]
+      for {set k [expr {$count - 1}]} {$k >= 0} {incr k -1} {
+        lassign [lindex $positions $k] x y
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $target -location [list $x $y] \
+          -buffer_name clock_repeater -net_name clock_repeater_net
+        set repeater [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $target] -filter "direction == output"]]
+        clock_place [sta::sta_to_db_inst $repeater] $x $y
+        set target [get_pins -of_objects $repeater -filter "direction == input"]
         incr repeated
       }
     }
@@ -216,6 +641,9 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "clock gates given a later clock: $skewed"
 
+# clock cells on crowded stretches, the tree builder's among them, move to nearby sites with room
+puts "clock cells moved to spread the rail load: [count_clock_cells 1]"
+
 # repair with both corners, the tree's latencies in the port budgets
 read_sdc $func_sdc
 free_scan_enable
@@ -229,6 +657,7 @@ global_connect
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+widen_clock_stacks 9
 
 # tree report at the slow corner, latest arrivals, and the fast corner, earliest
 estimate_parasitics -placement

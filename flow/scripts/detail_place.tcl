@@ -8,10 +8,11 @@ set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 lassign [[[ord::get_db_block] findBTerm test_mode] getFirstPinLocation] found x y
 insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets test_mode] -buffer_name test_mode_buffer -net_name test_mode_buffered -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 
-# electrical repair on placement parasitics, with margin for the routed wires
+# electrical repair on placement parasitics, with margin for the routed wires, and setup repaired to
+# 0.3 ns, since on run R5 routing and extraction took 0.6 ns from paths that the tree stage had met
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -skip_last_gasp -max_passes 5
+repair_timing -setup -setup_margin 0.3 -skip_last_gasp -max_passes 5
 
 global_connect
 

@@ -60,6 +60,14 @@ if {$setup < 0.0 || $hold < 0.0 || $shift_hold < 0.0 || $misses > 0} {
   repair_design -slew_margin 30 -cap_margin 30
   free_scan_enable
 
+  # the scan-enable tree is constant in func, so it is repaired under the shift constraints, where
+  # run R5 had two of its buffers over 300 fF
+  read_sdc constraints/shift.sdc
+  repair_design -slew_margin 30 -cap_margin 30
+  read_sdc $func_sdc
+  unset_input_delay [get_ports scan_en]
+  free_scan_enable
+
   # only new and resized cells move, so that the rest keeps its wires
   set locked {}
   foreach inst [$block getInsts] {

@@ -142,7 +142,9 @@ proc clock_sinks {net} {
 }
 
 # hold misses that repair leaves at macro inputs get delay cells at the pin, where setup has room,
-# one a round and at most four, since a late macro clock can need 0.5 ns at the fast corner
+# one a round and at most four, since a late macro clock can need 0.5 ns at the fast corner; each
+# delay cell drives the pin through a buffer, since on run R5 a delay cell at the pin broke the
+# macro's 0.595 ns transition limit
 proc mend_macro_hold {parasitics} {
   set mended 0
   for {set round 0} {$round < 4} {incr round} {
@@ -153,7 +155,10 @@ proc mend_macro_hold {parasitics} {
         set hold [get_property $pin slack_min]
         set setup [get_property $pin slack_max]
         if {$hold eq "" || $hold >= 0.05 || $setup eq "" || $setup < 1.0} continue
-        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -buffer_name hold_delay -net_name hold_delay_net
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -buffer_name hold_drive -net_name hold_drive_net
+        set drive [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins -of_objects $drive -filter "direction == input"] \
+          -buffer_name hold_delay -net_name hold_delay_net
         incr mended_now
       }
     }
@@ -179,8 +184,8 @@ proc clock_tree_nets {} {
   }
   set nets {}
   foreach pin $sinks {
-    set net [get_nets -of_objects $pin]
-    while {[llength $net] == 1} {
+    set net [get_nets -quiet -of_objects $pin]
+    while {[llength $net] == 1 && $net ne "NULL"} {
       set name [get_full_name $net]
       if {[dict exists $nets $name]} break
       dict set nets $name $net
@@ -257,4 +262,66 @@ proc remove_rebuffer_chains {} {
     remove_buffers {*}$chained
   }
   return [llength $chained]
+}
+
+# rail via arrays of six cuts a level (via1 to via4) at the chosen stacks, given as {net_name x y}
+# in database units, become arrays of the given number of cuts
+proc widen_rail_stacks {stacks columns} {
+  set block [ord::get_db_block]
+  set wanted {}
+  foreach stack $stacks {
+    dict set wanted [join $stack ,] 1
+  }
+  set copies {}
+  set widened 0
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    foreach swire [$net getSWires] {
+      set boxes {}
+      foreach box [$swire getWires] {
+        if {![$box isVia]} continue
+        set via [$box getBlockVia]
+        if {$via eq "NULL" || ![regexp {^via[1-4]_[2-5]_.*_1_6_} [$via getName]]} continue
+        lassign [$box getViaXY] x y
+        if {[dict exists $wanted $net_name,$x,$y]} {
+          lappend boxes [list $box $via $x $y]
+        }
+      }
+      foreach item $boxes {
+        lassign $item box via x y
+        set name [string map [list _1_6_ _1_${columns}_] [$via getName]]
+        if {![dict exists $copies $name]} {
+          set copy [$block findVia $name]
+          if {$copy eq "NULL"} {
+            set copy [odb::dbVia_create $block $name]
+            set params [$via getViaParams]
+            $params setNumCutCols $columns
+            $copy setViaParams $params
+          }
+          dict set copies $name $copy
+        }
+        odb::dbSBox_create $swire [dict get $copies $name] $x $y [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        incr widened
+      }
+    }
+  }
+  return $widened
+}
+
+# every rail via stack as {net_name x y} in database units
+proc rail_stacks {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} continue
+        set via [$box getBlockVia]
+        if {$via eq "NULL" || ![regexp {^via1_2_.*_1_6_} [$via getName]]} continue
+        lappend found [concat $net_name [$box getViaXY]]
+      }
+    }
+  }
+  return $found
 }

@@ -18,6 +18,14 @@ insert_decap -target_cap 100 -net VDD -cells {sg13g2_decap_8 0.020 sg13g2_decap_
 global_connect
 check_placement -verbose
 
+# the tree builder's non-default rule on its root nets goes, since on run R6 the incremental route of
+# the repair below stopped with a heap underflow (GRT-0183) in maze routing
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # routing resources: metal2 is crowded by cell pins, metal4 and metal5 by the grid
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
@@ -37,6 +45,15 @@ if {[sta::worst_slack_cmd max] < 0.0 || [sta::worst_slack_cmd min] < 0.0 || [shi
   detailed_placement
   global_route -end_incremental -congestion_report_file $flow_build/reports/5_2_congestion_repair.rpt
   estimate_parasitics -global_routing
+
+  # the repair can string rebuffer chains again (run R6: 50 cells on one carry path); they go, and
+  # the whole design is routed again, since a buffer cannot be removed inside an incremental route
+  if {[remove_rebuffer_chains]} {
+    repair_design -slew_margin 20 -cap_margin 20
+    detailed_placement
+    global_route -congestion_iterations 50 -congestion_report_file $flow_build/reports/5_2_congestion_again.rpt -verbose
+    estimate_parasitics -global_routing
+  }
 }
 
 # antennas, with margin for the wires that detailed routing lengthens

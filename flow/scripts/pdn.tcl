@@ -30,8 +30,10 @@ add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 
 # srams: metal5 across the metal4 supply pins, dense enough for the via count
 define_pdn_grid -name sram_grid -macro -cells $sram_masters -voltage_domains CORE -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
-# 3 um takes three rows of topvia1 cuts at each topmetal1 strap, for the current of the macros
-add_pdn_stripe -grid sram_grid -layer Metal5 -width 3.0 -pitch 20.0 -offset 3.0
+# 5 um takes five rows of topvia1 cuts at each topmetal1 strap and ten of via4 at each supply pin,
+# since with three rows the topvia1 arrays next to the north feed points carried 108% of their share
+# at 1.25 times the peak power, and the via4 arrays of the twiddle table next to a south feed 131%
+add_pdn_stripe -grid sram_grid -layer Metal5 -width 5.0 -pitch 20.0 -offset 3.0
 add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
@@ -116,16 +118,35 @@ proc add_feed {net_name side x0 x1 pin_x0 index} {
 set reach [expr {$die_width / 6.0 - $pin_gap}]
 set feed_report [open $flow_build/reports/feed_points.txt w]
 set index 0
+set first_vss_collector $die_width
+set last_vdd_collector 0.0
 foreach {side fraction} {north 1 north 3 north 5 south 2 south 4} {
   set centre [expr {$die_width * $fraction / 6.0}]
   set vdd_x1 [expr {$centre - $pin_gap / 2.0}]
   set vss_x0 [expr {$centre + $pin_gap / 2.0}]
   add_feed VDD $side [expr {max(20.0, $vdd_x1 - $reach)}] $vdd_x1 [expr {$vdd_x1 - $pin_width}] $index
   add_feed VSS $side $vss_x0 [expr {min($die_width - 20.0, $vss_x0 + $reach)}] $vss_x0 $index
+  set first_vss_collector [expr {min($first_vss_collector, $vss_x0)}]
+  set last_vdd_collector [expr {max($last_vdd_collector, $vdd_x1)}]
   incr index
 }
 
 close $feed_report
+
+# the vss straps west of the first vss collector and the vdd straps east of the last vdd collector
+# are fed only through the rails and the metal5 straps, so the rail via stacks of the two unfed
+# straps next to a fed one pass the current of the straps beyond them too, and get twice the cuts;
+# on a probe of the clock-tree changes the stacks of the nearest one were the worst vss stacks (172%)
+set unfed {}
+foreach stack [rail_stacks] {
+  lassign $stack net_name x y
+  set x [expr {$x / double($dbu)}]
+  if {($net_name eq "VSS" && $x < $first_vss_collector && $x > $first_vss_collector - 130.0) ||
+      ($net_name eq "VDD" && $x > $last_vdd_collector && $x < $last_vdd_collector + 130.0)} {
+    lappend unfed $stack
+  }
+}
+puts "rail via stacks of unfed straps widened to 12 cuts: [llength $unfed], [widen_rail_stacks $unfed 12] arrays"
 
 # every supply pin on a net and every net joined up
 foreach net_name {VDD VSS} {
