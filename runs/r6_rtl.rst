@@ -1,5 +1,5 @@
-Run R6: setup paths shortened in the RTL under the freeze
-========================================================
+Runs P2 and P3: setup paths shortened in the RTL under the freeze
+=================================================================
 
 Run R5's sign-off missed setup at the slow corner in func after two post-route
 repair rounds, which only resize cells and gained 6 ps on the second round::
@@ -40,8 +40,8 @@ generator, one synchronizer stage without reset).
 Placed timing
 -------------
 
-Both placements ran `make place` with 4 threads, the RTL of c49375d in
-build/rtl-base and the changed RTL in build/rtl, with the outline fixed at
+Both placements ran `make place` with 4 threads, the RTL of c49375d (run P2)
+and the changed RTL (run P3), with the outline fixed at
 2,273.36 x 1,420.85 um. Slack is read after detailed placement at the slow
 corner in func, with ideal clocks.
 
@@ -49,8 +49,8 @@ corner in func, with ideal clocks.
    :header-rows: 1
 
    * - Figure
-     - RTL of c49375d
-     - Changed RTL
+     - P2, RTL of c49375d
+     - P3, changed RTL
    * - WNS
      - +0.135 ns
      - +0.194 ns
@@ -87,16 +87,18 @@ offset_q, launched from length_q (+0.19 to +0.23 ns), the solver's 73-bit
 acc_q (+0.22 to +0.29 ns) and the averager's square_q (+0.29 ns). The two
 classes of run R5 are gone from the top of the report.
 
-What is open
-------------
+What followed
+-------------
 
-The placed WNS of +0.194 ns misses the aim of +0.3 ns ahead of routing. The
-paths now at the top change from one placement to the next. The butterfly
-products stood at +0.14 ns in the placement of c49375d and at +0.59 ns in a
-placement of an intermediate version of this change. The offset_q path is a
-7-bit compare against length_q - 1 whose cells were placed far apart. It is
-not a carry chain, and registering length_q - 1 would shorten it.
+P2 and P3 placed with the flow's setup repair stopping at zero. The flow then
+gained a setup margin of 0.3 ns at placement, and run R6 placed the changed
+RTL at +0.364 ns (runs/r6_closure.rst). The paths at the top change from one
+placement to the next: the butterfly products stood at +0.14 ns in P2 and at
++0.59 ns in a placement of an intermediate version of this change. The
+offset_q path of P3 is a 7-bit compare against length_q - 1 whose cells were
+placed far apart; it is not a carry chain.
 
-The change was not routed, so it has no clock tree, extraction or sign-off
-timing yet. Gate-level simulation, equivalence and the scan checks were not
-run on it.
+Moving read_segment a cycle earlier reads the last segment's coefficients a
+cycle sooner, which leaves the solver one cycle less to finish segment 7
+before it is read. Only the bench checks that margin, and it passes in every
+run, the length runs included.

@@ -49,6 +49,9 @@ if {[sta::worst_slack_cmd max] < 0.0 || [sta::worst_slack_cmd min] < 0.0 || [shi
   # the repair can string rebuffer chains again (run R6: 50 cells on one carry path); they go, and
   # the whole design is routed again, since a buffer cannot be removed inside an incremental route
   if {[remove_rebuffer_chains]} {
+    # placement estimates, since the global routes of the nets that the chains drove are gone; on
+    # the first try of run R6 the stale ones hid nets of up to 0.74 pF
+    estimate_parasitics -placement
     repair_design -slew_margin 20 -cap_margin 20
     detailed_placement
     global_route -congestion_iterations 50 -congestion_report_file $flow_build/reports/5_2_congestion_again.rpt -verbose
