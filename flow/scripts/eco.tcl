@@ -48,7 +48,8 @@ if {$setup < 0.0 || $hold < 0.0 || $shift_hold < 0.0 || $misses > 0} {
   # again, and run R3 came out with 18 capacitance pins over after margins of 10%
   set_case_analysis 0 [get_ports scan_en]
   repair_design -slew_margin 30 -cap_margin 30
-  repair_timing -setup -hold -hold_margin 0.03 -repair_tns 100 -skip_last_gasp -max_passes 5
+  # setup to 0.15 ns, since routing the repaired nets again took 0.1 ns from each round of run R5
+  repair_timing -setup -setup_margin 0.15 -hold -hold_margin 0.03 -repair_tns 100 -skip_last_gasp -max_passes 5
   free_scan_enable
   read_sdc constraints/shift.sdc
   repair_timing -hold -hold_margin 0.03 -skip_last_gasp
