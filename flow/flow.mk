@@ -115,7 +115,7 @@ HANDOFF_DIR ?= build/handoff
 .PHONY: cts route eco final gds handoff
 cts: $(FLOW_BUILD)/5_1_cts.odb
 route: $(FLOW_BUILD)/5_3_route.odb
-eco: $(FLOW_BUILD)/5_5_eco.odb
+eco: $(FLOW_BUILD)/5_6_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 handoff: $(HANDOFF_DIR)/stamp
@@ -171,9 +171,16 @@ $(FLOW_BUILD)/stamps/eco2: $(FLOW_BUILD)/5_4_eco.odb FORCE
 $(FLOW_BUILD)/5_5_eco.odb: $(FLOW_BUILD)/stamps/eco2
 	$(call run_eco,5_4_eco,5_5_eco)
 
+# a third round, since on run R6 each round's reroute still moved setup and hold by 0.1 to 0.2 ns
+$(FLOW_BUILD)/stamps/eco3: $(FLOW_BUILD)/5_5_eco.odb FORCE
+	$(call hash_stamp,$@,$(FLOW_BUILD)/5_5_eco.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/eco.tcl)
+
+$(FLOW_BUILD)/5_6_eco.odb: $(FLOW_BUILD)/stamps/eco3
+	$(call run_eco,5_5_eco,5_6_eco)
+
 # fill, final database, netlist and parasitics
-$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/5_5_eco.odb FORCE
-	$(call hash_stamp,$@,$(FLOW_BUILD)/5_5_eco.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/finish.tcl)
+$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/5_6_eco.odb FORCE
+	$(call hash_stamp,$@,$(FLOW_BUILD)/5_6_eco.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/finish.tcl)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/stamps/final
 	$(call run_openroad,$(FLOW_SCRIPTS)/finish.tcl,6_final)
