@@ -29,10 +29,12 @@ early: $(FLOW_BUILD)/4_1_global_place.odb
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # the whole design from a clean checkout, the sign-off run and the project's own checks
+SIGNOFF_OUT ?= build/signoff/cleobury_rla
+
 signoff: gds handoff
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -D flow=$(FLOW_BUILD) -j $(THREADS) --record || status=1; \
-	$(MAKE) checks EM_SIGNOFF=build/signoff/cleobury_rla || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D flow=$(FLOW_BUILD) -j $(THREADS) --record --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) checks EM_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
 	$(MAKE) handoff-readback || status=1; \
 	exit $$status
 
