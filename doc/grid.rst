@@ -7,7 +7,7 @@ die (2,273.36 x 1,420.85 um, core from (20.16, 22.68) to (2,253.12,
 1,398.60) um). It uses Metal1, Metal5 and TopMetal1 only. TopMetal2 carries
 no shape of the block and is left to the chip, whose TopMetal2 straps land on
 the feed pins. The grid is built by flow/scripts/pdn.tcl. The tables give it
-as built in the layout of run R5, with coordinates in um from the die's
+as built in the layout of run R7, with coordinates in um from the die's
 south-west corner.
 
 Layers
@@ -39,7 +39,7 @@ Layers
    * - Metal5
      - straps over each SRAM
      - horizontal
-     - 3.0 um
+     - 5.0 um
      - 20 um
      - VSS centred 3 um above the macro's lower edge, VDD 10 um above it,
        across the macro
@@ -77,23 +77,35 @@ Vias
 
    * - Crossing
      - Array at each crossing
-     - Crossings, VDD / VSS (run R5)
+     - Crossings, VDD / VSS (run R7)
    * - Metal1 rail and TopMetal1 strap
      - stacked Via1 to Via4 arrays of 1 x 6 cuts, TopVia1 array of 1 x 5
-     - 4,077 / 4,134
+     - 3,297 / 3,269
+   * - the same, where a clock cell stands within 30 um on each side of the
+       stack
+     - Via1 to Via4 arrays of 1 x 9 cuts
+     - 632 / 597
+   * - the same, on the two straps next to the first fed one whose net has no
+       collector above them (VSS west of x = 381.90, VDD east of
+       x = 1,891.47), within 130 um of it
+     - Via1 to Via4 arrays of 1 x 12 cuts
+     - 148 / 268
    * - Metal5 logic strap and TopMetal1 strap
      - TopVia1 array of 1 x 5
      - 247 / 276
    * - Metal5 SRAM strap and TopMetal1 strap
-     - TopVia1 array of 3 x 5
+     - TopVia1 array of 5 x 5
      - 888 / 982
    * - SRAM Metal4 pin and Metal5 strap
-     - Via4 array of 6 x 6, 4 x 6 where the strap overhangs the pin end
+     - Via4 array of 10 x 6, 6 x 6 where the strap overhangs the pin end
      - 4,608 / 5,096
-   * - local reinforcement over the logic rows beside the SRAM pin edges
-       (Metal5 and TopMetal1)
-     - to be entered with the flow change that adds it
-     - not in run R5
+
+The wider arrays are the grid's local reinforcement, placed by query: the
+clock-tree stage widens the stacks beside its own cells once they are placed,
+and the grid stage widens those of the unfed straps from the positions of the
+collectors. Twelve cuts at every stack near a clock cell left global routing
+with overflow at the mouths of the vertical channel, so the clock stacks take
+nine.
 
 Feed points
 -----------
@@ -153,57 +165,54 @@ Static IR drop must stay at or below 2% per net, and every strap and via below
 70% of the technology LEF's DCCURRENTDENSITY, both at 1.25 times the
 peak-workload power. Cut layers are read per um2 of cut area. The power is
 taken over the peak window of the Cleobury-RLA design plan (section Power
-grid). The figures below are from the layout of run R5 with its power and drop
-run again over that window (70.15 mW at the typical corner, 58.5 mA per net),
-and the currents and shares are at 1.25 times that power. A share is the
-fraction of the 70% limit that is used, so a share above 100% fails.
+grid): 70.73 mW at the typical corner on run R7, 58.9 mA per net. A share is
+the fraction of the 70% limit that is used, so a share above 100% fails.
 
-.. list-table:: Drop and worst item of each layer, run R5 at the peak window
+.. list-table:: Drop and worst item of each layer, run R7 at the peak window
    :header-rows: 1
 
    * - Figure
      - VDD
      - VSS
    * - drop at the workload power
-     - 0.56% (6.72 mV)
-     - 0.71% (8.46 mV)
+     - 0.45% (5.34 mV)
+     - 0.68% (8.18 mV)
    * - drop at 1.25 times it, limit 2%
-     - 0.70%
-     - 0.88%
+     - 0.56%
+     - 0.85%
    * - worst node
-     - clock_repeater19250 at (1,164.44, 782.01)
-     - clkbuf_leaf_56_core_clk_regs at (54.68, 1,050.54)
+     - clkbuf_leaf_185_core_clk_regs at (1,223.00, 752.67)
+     - scan_out_buffer_6 at (29.94, 1,231.97)
    * - Metal1 rail
-     - 102% at (784.5, 918.5)
-     - 73% at (319.7, 1,164.2)
+     - 47% at (1,261.9, 283.5)
+     - 85% at (321.3, 1,156.7)
    * - Via1 to Via4 rail stack, 6 cuts a level
-     - 414% at (725.16, 918.54)
-     - 336% at (755.16, 914.76)
+     - 136% at (1,205.16, 797.58)
+     - 160% at (815.16, 22.68)
    * - Metal5 strap, over an SRAM
-     - 34% at (367.2, 1,380.3)
-     - 35% at (389.3, 1,390.3)
-   * - TopVia1 array of 15 cuts, over an SRAM
-     - 95% at (365.16, 1,380.26)
-     - 108% at (395.16, 1,390.26)
+     - 42%
+     - 42%
+   * - TopVia1 array of 25 cuts, over an SRAM
+     - 75% at (365.16, 1,380.26)
+     - 100.5% at (395.16, 1,390.26)
    * - TopMetal1 strap
-     - 19% at x = 365.16
-     - 22% at x = 395.16
+     - 19%
+     - 24%
    * - largest feed pin current, at 1.25 times the power
-     - 17.8 mA (north, 1/6)
-     - 24.6 mA (north, 1/6)
+     - 18.1 mA (north, 1/6)
+     - 25.0 mA (north, 1/6)
 
-The drop meets its limit with a margin of more than half. The rail via stacks
-fail under the row of clock repeaters beside the pin edges of the middle macro
-strip (y = 915 to 919 um), and so does the VDD rail segment there. The VSS
-TopVia1 array under the north-west VSS collector fails at the peak power
-(97% over the whole run). Its feed pin carries the most current of any
-(19.7 mA at the workload power against 8 to 11 mA at the other VSS pins),
-which points to the six VSS straps west of it that no collector joins and that
-draw their current through the Metal5 straps and the rails nearest to it.
-
-Figures over an SRAM rest on the macros' abstract models. Their power comes
-from the kit's Liberty at the typical corner and reaches the grid at the
-Metal4 pins of their LEF abstracts, so the Via4 arrays and the Metal5 and
-TopMetal1 straps over a macro are estimates, and the drop inside a macro is
-not seen. The grid variants that led to this grid are recorded in runs/, in
-the power grid variants record.
+The drop meets its limit with more than half to spare. The north-west VSS pin
+carries twice the current of the other VSS pins, because the six VSS straps
+west of it lie under no collector of their net. The rail via stacks
+still fail, no longer under rows of clock cells but at single stacks where
+current gathers: the VSS one on the core's south rail under the south
+VSS collector at a third of the width, the VDD one beside the vertical channel. The VSS TopVia1 array
+under the north-west VSS feed pin, which takes 4.3 mA into the straps of
+u_phase.u_ram0, is at its limit. Figures over an SRAM rest on the macros'
+abstract models: their power comes from the kit's Liberty at the typical
+corner and reaches the grid at the Metal4 pins of their LEF abstracts, so the
+Via4 arrays and the straps over a macro are estimates and the drop inside a
+macro is not seen. The grid variants that led to this grid are recorded in
+runs/, in the power grid variants record and the closure record of runs R6
+and R7.

@@ -9,10 +9,11 @@ the host clock. Its behaviour at the ports is specified in the Cleobury-RLA
 interface specification, and its implementation in the Cleobury-RLA design
 plan.
 
-Figures name the run that produced them. Run R5 is the layout recorded in the
-run table. Run R6-base is a build of the current scripts that reached detailed
-routing, and its scan chains and feed points are given here. The figures of
-both will be replaced by those of the final run.
+Figures name the run that produced them. Run R7 is `make signoff` at commit
+d0c350e on the RTL of commit e5f4f87, with the clock distribution, grid and
+three post-route repair rounds of those scripts. The power over the whole
+sustained run is that of run R5, since R7's sign-off judges the peak window
+only.
 
 Outline and layers
 ------------------
@@ -31,10 +32,14 @@ the chip's cells and routing must stay outside the outline.
 Ports
 -----
 
-Every port is buffered at the pin inside the block. Every input with a budget
-is registered with nothing but buffers and hold delay cells between the pin
-and the flop, except m_axis_tready, which selects the next contents of the
-result output registers in the same cycle. Budgets are the delay that the chip may take outside the
+Every port is buffered inside the block. In run R7 the first cell of every
+port lies within 40 um of its pin, except on three ports. The core_clk wire
+runs about 850 um to the root buffer of its tree, host_clk reaches its two
+tree buffers about 95 um and 460 um in, and core_rst_n runs about 1,400 um to
+its buffer and an antenna diode. Every input with a budget is registered with
+nothing but buffers and hold delay cells between the pin and the flop, except
+m_axis_tready, which selects the next contents of the result output registers
+in the same cycle. Budgets are the delay that the chip may take outside the
 block, counted from the mean clock arrival at the block's registers. The
 constraints carry that reference as a register clock pin near the mean
 (-reference_pin), which the chip's timer must honour.
@@ -116,32 +121,32 @@ constraints carry that reference as a register clock pin near the mean
      - output delay 10 ns in shift
 
 The budgets hold for the drivers and loads below. The capacitance is the
-largest pin capacitance of the group in the slow-corner Liberty of run R5.
+largest pin capacitance of the group in the slow-corner Liberty of run R7.
 
 .. list-table:: Drivers and loads
    :header-rows: 1
 
    * - Ports
      - Chip driver or load assumed
-     - Cell at the pin inside the block (R5)
-     - Pin capacitance (R5, slow)
+     - First cell inside the block (R7)
+     - Pin capacitance (R7, slow)
    * - core_clk
      - sg13g2_buf_4
      - sg13g2_buf_16
-     - 103 fF
+     - 133 fF
    * - host_clk
      - sg13g2_buf_4
-     - sg13g2_buf_8
-     - 67 fF
+     - two sg13g2_buf_8
+     - 86 fF
    * - core_rst_n, host_rst_n
      - sg13g2_buf_4
-     - sg13g2_buf_8, sg13g2_buf_4
-     - 116 fF, 6 fF
+     - sg13g2_buf_8 and sg13g2_antennanp, sg13g2_buf_4
+     - 167 fF, 8 fF
    * - smp_i, smp_q, smp_valid, s_axis inputs, m_axis_tready, scan_en,
        scan_in, test_mode
      - sg13g2_buf_4
      - sg13g2_buf_4 or the hold delay cell sg13g2_dlygate4sd3_1
-     - 8 fF
+     - 9 fF
    * - ramp_marker
      - 10 fF
      - sg13g2_buf_4
@@ -151,9 +156,9 @@ largest pin capacitance of the group in the slow-corner Liberty of run R5.
      - sg13g2_buf_4
      -
 
-core_clk presents 103 fF because its input buffer drives the long trunk to the
-middle of the block. A chip driver stronger than sg13g2_buf_4 is allowed on
-the clocks.
+core_clk, host_clk and core_rst_n present the largest capacitance because of
+their long wires to the first cell. A chip driver stronger than sg13g2_buf_4 is
+allowed on the clocks and resets.
 
 Clocks
 ------
@@ -171,11 +176,12 @@ hand-off netlist with each corner's SPEF and the constraints' 5% derates. The
 SRAM clock pins are clocked 0.5 to 1.0 ns ahead of their read registers on
 purpose, and the clock gates ahead of the registers behind them, which widens
 the spread of core_clk. The shift mode differs from the functional one only in
-its period and case analysis, and it gave the same figures at every corner.
+its period and case analysis, and in run R7 it gave the same figures at every
+corner to within 1 ps.
 The hand-off Liberty carries its own insertion delay of each clock as
 min_clock_tree_path and max_clock_tree_path.
 
-.. list-table:: Clock insertion delay and skew, func and shift (run R5, current hand-off script)
+.. list-table:: Clock insertion delay and skew, func and shift (run R7)
    :header-rows: 1
 
    * - Clock
@@ -185,40 +191,42 @@ min_clock_tree_path and max_clock_tree_path.
      - Hold skew
    * - core_clk
      - slow
-     - 1.924 to 3.989 ns
-     - 1.903 ns
-     - -1.681 ns
+     - 2.120 to 4.125 ns
+     - 1.974 ns
+     - -1.570 ns
    * - core_clk
      - typical
-     - 1.197 to 2.505 ns
-     - 1.285 ns
-     - -1.087 ns
+     - 1.310 to 2.604 ns
+     - 1.306 ns
+     - -0.994 ns
    * - core_clk
      - fast
-     - 0.801 to 1.689 ns
-     - 0.947 ns
-     - -0.755 ns
+     - 0.864 to 1.744 ns
+     - 0.934 ns
+     - -0.674 ns
    * - host_clk
      - slow
-     - 0.947 to 1.178 ns
-     - 0.946 ns
-     - 0.444 ns
+     - 1.009 to 1.365 ns
+     - 0.942 ns
+     - 0.433 ns
    * - host_clk
      - typical
-     - 0.595 to 0.739 ns
-     - 0.701 ns
-     - 0.257 ns
+     - 0.626 to 0.856 ns
+     - 0.698 ns
+     - -0.271 ns
    * - host_clk
      - fast
-     - 0.393 to 0.489 ns
-     - 0.566 ns
-     - -0.159 ns
+     - 0.410 to 0.564 ns
+     - 0.563 ns
+     - -0.199 ns
 
 The skew columns are OpenSTA's report_clock_skew, the worst difference in
 clock arrival between the launching and capturing clock pins of a timed path,
-uncertainty and reconvergence included. On core_clk the worst setup pair is a
-register and the clock gate that it enables, and the worst hold pair an SRAM
-clock pin and its read register, whose skew is the planned one.
+uncertainty and reconvergence included. In run R7 the worst setup pair of
+core_clk is a register and a clock gate of the segment solver at every corner.
+Its worst hold pair is an SRAM clock pin and its read register at slow and
+typical, whose skew is the planned one, and the core reset synchronizer and a
+ramp detector register at fast.
 
 Resets
 ------
@@ -286,7 +294,7 @@ from their pins to the flops, bypassing the synchronizers, so the chip must
 hold core_rst_n and host_rst_n high during shift and capture. The SRAMs are
 not covered by scan, and their BIST ports are tied off inside the block.
 
-.. list-table:: Scan chains (run R6-base, as stitched)
+.. list-table:: Scan chains (run R7, as stitched)
    :header-rows: 1
 
    * - Chain
@@ -298,44 +306,44 @@ not covered by scan, and their BIST ports are tied off inside the block.
      - scan_in[0]
      - scan_out[0]
      - core_clk
-     - 840
+     - 858
    * - 1
      - scan_in[1]
      - scan_out[1]
      - core_clk
-     - 841
+     - 858
    * - 2
      - scan_in[2]
      - scan_out[2]
      - core_clk
-     - 841
+     - 859
    * - 3
      - scan_in[3]
      - scan_out[3]
      - core_clk
-     - 840
+     - 858
    * - 4
      - scan_in[4]
      - scan_out[4]
      - core_clk
-     - 841
+     - 859
    * - 5
      - scan_in[5]
      - scan_out[5]
      - core_clk
-     - 841
+     - 858
    * - 6
      - scan_in[6]
      - scan_out[6]
      - core_clk
-     - 841
+     - 859
    * - 7
      - scan_in[7]
      - scan_out[7]
      - host_clk
      - 645
 
-A full load therefore takes 841 test clock cycles.
+A full load therefore takes 859 test clock cycles.
 
 Power
 -----
@@ -348,7 +356,7 @@ die edge 18.25 um (north) or 18.68 um (south) into the block, VDD to the west
 and VSS to the east, 6 um apart. The Cleobury-RLA power grid description gives
 the collectors and straps behind the pins.
 
-.. list-table:: Feed points, x from the west die edge (run R5, placed alike in run R6-base)
+.. list-table:: Feed points, x from the west die edge (run R7, placed alike in run R5)
    :header-rows: 1
 
    * - Feed point
@@ -389,26 +397,29 @@ peak-workload power, measured from its feed points. The drop of the chip's own
 grid up to the feed points adds to it, so the chip's IR budget must leave that
 2% to the block.
 
-.. list-table:: Power at the typical corner (run R5)
+.. list-table:: Power at the typical corner
    :header-rows: 1
 
    * - Window
+     - Run
      - Power
      - SRAMs
      - Current per rail
    * - sustained workload run, whole
+     - R5
      - 63.93 mW
      - 24.62 mW
      - 53.3 mA
    * - peak window of the sustained run
-     - 70.15 mW
+     - R7
+     - 70.73 mW
      - 27.90 mW
-     - 58.5 mA, 73.1 mA at 1.25 times
+     - 58.9 mA, 73.7 mA at 1.25 times
 
 The peak window is defined in the Cleobury-RLA design plan, section Power
 grid. The SRAM share comes from the kit's Liberty models and is an estimate.
-Run R5 gives a static drop of 0.52% on VDD and 0.64% on VSS at the whole-run
-power, 0.66% and 0.80% at 1.25 times it.
+Run R7 gives a static drop of 0.45% on VDD and 0.68% on VSS at the peak-window
+power, 0.56% and 0.85% at 1.25 times it.
 
 Hand-off views
 --------------
@@ -451,9 +462,9 @@ block's sign-off, although those rule sets also differ by 22.7% in metal
 resistance. The Liberty models, and the read-back below, use revision 0.1.3 of
 the kit's standard-cell Liberty, the one in the flow's platform with which the
 block was built and signed off. Read with revision 0.1.4 from the kit itself,
-the hand-off netlist of run R5 misses setup at slow by 0.43 ns instead of
-0.12 ns, and hold at fast by 0.03 ns where it otherwise passes by 4 ps. The
-chip must therefore time the block with revision 0.1.3.
+the hand-off netlist of run R7 misses setup at slow by 0.548 ns instead of
+0.188 ns, and hold at fast is left with 0.000 ns of slack where it otherwise
+has 33 ps. The chip must therefore time the block with revision 0.1.3.
 
 `make handoff-readback` reads the views back as chip integration does.
 OpenROAD reads the kit's technology LEF, the block's LEF and the three Liberty
@@ -468,28 +479,25 @@ runs/handoff_readback.txt.
 Sign-off status
 ---------------
 
-The block is not signed off. Run R5's full sign-off ends SIGNOFF OPEN: every
-check passes except slack, clocks and electrical, which stand on the pending
-list, and the project's own electromigration check fails on the rail via
-stacks.
+The block is not signed off. At the time of writing, the sign-off of run R7
+is open. The items below stand open, and figures that these notes do not give
+are in the README, section Status.
 
-.. list-table:: Open items at run R5
+.. list-table:: Open items at run R7
    :header-rows: 1
 
    * - Item
      - Figure
    * - setup at slow in func
-     - -0.134 ns on 6 endpoints, in the spectrum power accumulator
-   * - clock pin slew at typical
-     - 266 ps against 150 ps at one register
+     - about -0.2 ns on 5 endpoints (-0.188 ns in the read-back of R7's views)
    * - slew and capacitance
-     - 6 pins over their slew limit, 2 scan-enable buffers over 300 fF in shift
-   * - electromigration of the Via1 to Via4 rail stacks at 1.25 times the
-       power
-     - 411% (VDD) and 334% (VSS) of 70% of the LEF limit, one VDD Metal1 rail
-       segment at 103%
-
-Run R6-base has not been through sign-off.
+     - pins over their limits on a few nets that cross a macro strip, counted
+       in the README
+   * - rtl check (RTL against the final netlist)
+     - fails on register pairing around the segment registers of the residual
+       pass
+   * - electromigration (the project's own check)
+     - pending, given in the README
 
 Known limits
 ------------

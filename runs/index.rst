@@ -94,9 +94,72 @@ area without the macros (1,128,218 um2).
      - 0 (sign-off)
      - 860,586 with tree, repair and decap
      - r4_r5_signoff.rst
+   * - P2, P3
+     - RTL of c49375d (P2) and of e5f4f87 (P3), scripts of 2caac23
+     - detailed placement, 4 threads
+     - +0.135 (P2), +0.194 (P3), ideal clocks
+     - 0
+     -
+     - not run
+     - not run
+     - 598,710 (P2) and 602,232 (P3) at floorplan
+     - r6_rtl.rst
+   * - B6
+     - 2caac23 (RTL of c49375d)
+     - detailed routing from an empty folder, reproducing R5
+     - -0.609 (sign-off, func slow)
+     - -4.84
+     - -0.076 at fast
+     - 0
+     - 0 (router)
+     -
+     - r6_r7_closure.rst
+   * - E1
+     - clock-tree scripts between 2caac23 and eeb4c9c, on B6's placement
+     - detailed routing; grid probes at the peak window
+     - -0.184 after the tree (flow's estimate)
+     -
+     -
+     - 0
+     - 0 (router)
+     -
+     - r6_r7_closure.rst
+   * - R6a
+     - eeb4c9c (RTL of e5f4f87)
+     - first repair round, stopped
+     - -3.377 (sign-off, routed)
+     - -31.7
+     - -0.002 at fast
+     - 0
+     - 0 (router)
+     -
+     - r6_r7_closure.rst
+   * - R6
+     - 2f547e4 (RTL of e5f4f87)
+     - `make signoff`: two repair rounds, GDS, full sign-off
+     - -0.274 (sign-off, func slow)
+     - -1.26
+     - passes in both modes
+     - 0
+     - 0 (sign-off)
+     - 868,457 with tree, repair and decap
+     - r6_r7_closure.rst
+   * - R7
+     - d0c350e (flow of 45eec82, RTL of e5f4f87)
+     - R6's folder through the second round, third repair round, GDS, full
+       sign-off recorded in signoff.csv
+     - -0.199 (sign-off, func slow)
+     - -0.59
+     - passes in both modes
+     - 0
+     - 0 (sign-off)
+     - 868,729 with tree, repair and decap
+     - r6_r7_closure.rst
 
-signoff.csv holds the figures that `signoff run --record` wrote for run R5.
+signoff.csv holds the figures that `signoff run --record` wrote for run R7.
 r5_clock_tree.txt is the clock-tree report that flow/scripts/cts.tcl writes
-after the tree is built (placement estimates), copied from R5's build folder.
+after the tree is built (placement estimates), copied from R5's build folder;
+r7_clock_tree.txt is flow/scripts/clock_report.tcl on R7's routed layout with
+sign-off's parasitics. r7_peak_em.txt is the report of `make check-em` on R7.
 The layout pictures come from flow/scripts/layout_image.py at the end of the
 GDS stage.

@@ -8,101 +8,115 @@ ramp, averages the residual across ramps, transforms one ramp's residual in ever
 twelve with a 1,024-point radix-2 engine, and reports per-ramp logs, averages and
 spectra over an AXI4-Stream host link. It holds 11 SRAM macros.
 
-![routed layout, run R5](runs/r5_layout.png)
+![routed layout, run R7](runs/r7_layout.png)
 
-The picture is run R5 (runs/r4_r5_signoff.rst): the three macro strips with
+The picture is run R7 (runs/r6_r7_closure.rst): the three macro strips with
 their pin edges facing the two logic bands, the front end in the west column
 beside the sample pins, and the host port beside the east pins.
+
+## Status
+
+The block is not signed off. Run R7, `make signoff` at commit d0c350e, ends
+SIGNOFF FAIL: 26 of sign-off's checks pass, slack and electrical are open on
+the pending list, and the rtl check (RTL against the final netlist) fails; it
+now stands on the pending list too. Of the project's own checks, the
+four-state simulation, the scan shift through all eight chains, the TopMetal2
+check and the read-back of the hand-off views pass, and electromigration
+fails. Every open item is listed below with its best figure and cause.
 
 ## Targets and results
 
 Figures name their run; runs/index.rst lists the runs and runs/*.rst record
-them. R4 and R5 are the RTL frozen at commit c49375d. R4 was built by
-`make signoff` from an empty build folder with the scripts of commit bb91f7d and
-went through one full sign-off run. R5 is R4's layout after a second
-post-route repair round (scripts of commit b364cd5), and went through the full
-sign-off run recorded in runs/signoff.csv.
+them. R7 is the RTL frozen at c49375d with the change under the freeze of
+commit e5f4f87, built by `make signoff` at commit d0c350e in a folder whose
+stages up to the second repair round came from run R6 (same inputs, by
+content hash); its sign-off run is recorded in runs/signoff.csv.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, func | 8.474 ns, slack >= 0 | -0.134 ns, 6 endpoints (R4: -0.140 ns) | R5 |
-| Hold, every corner and mode | >= 0 | passes, worst +0.025 ns at fast | R5 |
-| Clock-pin slew at typical | <= 150 ps | 266 ps at one register, the other 6,529 pass | R5 |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | 6 slew and 2 capacitance pins over, fanout passes | R5 |
-| SRAM clock ahead of its read registers | 0.5 to 1.0 ns | 0.51 to 0.91 ns (placement estimates after the tree) | R4 and R5 |
-| Throughput figure fit_samples_per_kcycle | >= 941 | 943 (sustained workload bench) | R5 |
-| Marker latency | <= 21 cycles | 15 cycles (CORDIC_STAGES + 5) on every ramp of every bench run | bench at c49375d |
-| Planned size | about 31,000 cells, corrected at the first synthesis to about 36,700 logic cells at CORDIC_STAGES = 10; limit 62,000 | 36,699 logic cells at synthesis (45,735 with buffers) | R5 |
-| Starting utilization | 56% | 56.21% | R5 |
-| Outline | 1.6:1 | 2,273.36 x 1,420.85 um | R5 |
-| Power at the peak workload | back-to-back ramps, transform running, every SRAM active | 70.15 mW at typical over 16.3 to 119.9 us of the workload run (63.9 mW over the whole run) | R5 layout, peak window |
-| Static IR drop at the peak-workload power | <= 1.6% (2% at 1.25 x) | 0.56% VDD, 0.71% VSS at 70.15 mW (0.70% and 0.88% at 1.25 x) | R5 layout, peak window |
-| Electromigration at 1.25 x peak power | < 70% of the LEF limit | Via1 to Via4 rail stacks at 414% (VDD) and 336% (VSS), one VDD rail segment at 102%, one VSS TopVia1 array at 108%; every strap passes | R5 layout, peak window, check-em |
-| Coverage of lines and branches | >= 90% | 98.9% of lines, 98.3% of branches | R5 |
-| Mutants | 26 of 30 and 14 of 20 caught | passed, three survivors explained in runs/r1_signoff.rst | R5 |
-| LVS | clean | passed (the SRAMs as the kit's black boxes) | R5 |
-| DRC | clean | 0 violations (the SRAMs as the kit's black boxes, density not checked) | R5 |
-| Antenna | clean | passed | R5 |
-| No TopMetal2 shape | none | none (check-tm2) | R5 |
-| Scan chains | 8, core chains within 10% | 840 or 841 flops on chains 0 to 6, 645 on chain 7; every chain shifts (check-scan) | R5 |
+| Setup, slow corner, func | 8.474 ns, slack >= 0 | -0.199 ns on 5 endpoints (the residual pass's squaring) | R7 |
+| Hold, every corner and mode | >= 0 | passes | R7 |
+| Clock pins, latency, port skew | sign-off's clock limits, clock-pin slew <= 150 ps | passes | R7 |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | 10 slew pins at slow and 1 capacitance pin over, on nets that cross a macro strip; fanout passes | R7 |
+| SRAM clock ahead of its read registers | 0.5 to 1.0 ns | 0.428 to 0.802 ns at slow on the routed layout; u_phase.u_ram0 under 0.5 ns | R7 |
+| Throughput figure fit_samples_per_kcycle | >= 941 | 943 (sustained workload bench) | R7 |
+| Marker latency | <= 21 cycles | 15 cycles (CORDIC_STAGES + 5) on every ramp of every bench run | R7 bench |
+| Planned size | about 31,000 cells, corrected at the first synthesis to about 36,700 logic cells at CORDIC_STAGES = 10; limit 62,000 | 36,410 logic cells at synthesis (45,503 with buffers); 52,476 placed cells, 868,729 um2 of cells after the tree, repair and decap | R7 |
+| Outline, fixed at RTL freeze | 2,273.36 x 1,420.85 um (3,230,104 um2) | 2,273.36 x 1,420.85 um; starting utilization 56.32% | R7 |
+| Power at the peak workload | back-to-back ramps, transform running, every SRAM active | 70.73 mW at typical over 16.3 to 119.9 us of the workload run (the peak window), 19.2 mW of it in the clock network and 27.9 mW in the SRAMs | R7 |
+| Static IR drop at the peak-workload power | <= 1.6% (2% at 1.25 x) | 0.45% VDD, 0.68% VSS at 70.73 mW (0.56% and 0.85% at 1.25 x) | R7 |
+| Electromigration at 1.25 x peak power | < 70% of the LEF limit | Via1 to Via4 rail stacks at 135.7% (VDD) and 159.8% (VSS), the VSS TopVia1 array under the north-west feed at 100.5%; rails and straps pass | R7, check-em |
+| Coverage of lines and branches | >= 90% | 98.9% of lines, 98.3% of branches | R7 |
+| Mutants | 26 of 30 and 14 of 20 caught | passed, three survivors explained in runs/r1_signoff.rst | R7 |
+| Equivalence, synthesized against final netlist | proved | passes | R7 |
+| RTL against final netlist | proved | fails (see below) | R7 |
+| LVS | clean | passes (the SRAMs as the kit's black boxes) | R7 |
+| DRC | clean | 0 violations (the SRAMs as the kit's black boxes, density not checked) | R7 |
+| Antenna | clean | passes | R7 |
+| No TopMetal2 shape | none | none (check-tm2) | R7 |
+| Scan chains | 8, core chains within 10% | 858 or 859 flops on chains 0 to 6, 645 on chain 7; every chain shifts (check-scan) | R7 |
+| Hand-off views read back | no warning, every net annotated | passes in both modes at every corner (runs/handoff_readback.txt) | R7 |
 
-## Status
-
-The design is not signed off. Run R5's sign-off ends SIGNOFF OPEN, with 26
-checks passed and slack, clocks and electrical missing, each on the pending
-list.
-
-Closed:
-- Specification (doc/interface.rst, doc/plan.rst), design review table
-  (doc/design_review.rst), full-size RTL of every unit, reference model and
-  self-checking bench (eight runs), coverage and mutant bars.
-- RTL freeze at commit c49375d with the outline of doc/plan.rst (die
-  2,273.36 x 1,420.85 um, 3.23 mm2, at a starting utilization of 56.21%).
-- Size: the first synthesis put the block over the planned 31,000 cells at
-  every allowed CORDIC_STAGES (runs S0 and P1, runs/s0_p1_size.rst), so it is
-  built at 10 stages and the planned size is corrected to the measured figure
-  of about 36,700 logic cells (36,699 for the frozen RTL). Nothing was padded
-  and no function was cut.
-- Constraints for the func and shift modes, and the flow from synthesis through
-  scan stitching (8 chains), clock trees, two rounds of repair on sign-off's
-  parasitics, fill, GDS and the hand-off views.
-- The project's own checks (four-state simulation, scan shift through all eight
-  chains, electromigration and drop at 1.25 times the power, no TopMetal2 shape,
-  starting utilization) run, and each is seen to fail on a bad input
-  (`make checks-bad`).
-- With one level, flat timing across a hierarchy does not apply.
-
-Open (each stands in signoff/pending with its figure):
-- Setup at slow in func, -0.134 ns on 6 endpoints: the spectrum power
-  accumulator behind the stage-halving flags and the residual saturation flag.
-  Three different attempts have missed it: a reworked clock tree (R2,
-  -0.900 ns against R1's -0.975 ns), repair on sign-off's own parasitics with
-  an RTL change to the residual pass (R4, -0.140 ns), and a second repair round
-  (R5, -0.134 ns). The repair rounds only resize on these paths; what limits
-  them is the length of their carry chains, which an RTL change can shorten,
-  with these reports as its reason under the freeze.
-- Slew and capacitance: six pins over their slew limit (SRAM data inputs behind
-  hold delay cells, one scan-enable buffer) and two scan-enable buffers over
-  300 fF in shift.
-- One register clock pin at 266 ps against 150 ps at typical: its clock repeater
-  fell on the middle macro strip and was legalized to the row above it, so it
-  drives the register across the strip.
-- Electromigration (the project's own check), on R5's layout at 1.25 times
-  the peak-workload power: Via1 to Via4 rail stacks at 414% (VDD) and 336%
-  (VSS) of 70% of the LEF limit, one VDD rail segment at 102%, and the VSS
-  TopVia1 array under the north-west VSS collector at 108% (97% over the whole
-  run). The stacks under rows of clock repeaters beside the SRAM pin edges
-  carry most of the current; the grid variants tried on a probe are in
-  runs/grid_history.rst. The straps pass, and so does the drop at 1.25 times
-  the power. The figures over the SRAMs rest on their Liberty power and LEF
-  abstracts.
-- `make signoff` ran end to end from an empty folder at commit bb91f7d (run R4);
-  at the current commit, with the second repair round, it has not run end to
-  end.
+Open, each with its best figure and cause (signoff/pending holds the first
+four):
+- Setup at slow in func: -0.199 ns on 5 endpoints (R7; -0.274 ns on R6 after
+  two repair rounds). The paths are the residual pass's 16 by 16 squaring,
+  launched 0.7 ns later in the clock tree than they are captured. R7's tree
+  has 1.54 ns of core_clk skew at slow against R5's 1.20 ns, because the
+  clock gates now cluster locally and the repeaters follow the channels round
+  the macro strips, and the tree builder balances neither.
+- Slew and capacitance: 10 slew pins at slow and one buffer at 458 fF, on
+  nets that cross a macro strip. The resizer places its buffers on the
+  straight Steiner tree, which runs over the strip, and legalization puts them
+  back beside the driver. Such nets need buffers along a path through the
+  channels, as the clock repeaters now have.
+- Electromigration (the project's own check): at 1.25 times the peak-window power, the Via1 to Via4 rail stacks reach 135.7% of their share (VDD, at x = 1,205.16, y = 797.58) and 159.8% (VSS, on the core's south rail at x = 815.16 under the south VSS collector), and the VSS TopVia1 array under the north-west VSS feed 100.5%, against 414%, 336% and 108% on R5's layout at the same window. The clock cells are now spread and the stacks under them widened (runs/r6_r7_closure.rst, doc/grid.rst); what is left are single stacks where a feed or a strap end concentrates current. Three grid variants on probes and two routed layouts have missed it, each for a different cause.
+- The rtl check fails: register pairing between the RTL and the final netlist
+  breaks around the residual pass's segment registers (u_fitter.segment_q,
+  read_segment and p_segment_q stand unpaired on both sides under the same
+  names) and one register is reported as differing (u_fitter.p_segment_q on
+  R6; u_spec.control_1_q on the placed netlist of P3). The same failure shows
+  on the placed netlist of the changed RTL before any clock tree or repair,
+  so it comes with the RTL change of e5f4f87 and synthesis, not with the
+  layout. Equivalence of the synthesized and final netlists passes, and the
+  bench passes on the final netlist (gatesim). The cause is not found.
+- One SRAM clock (u_phase.u_ram0) leads its read registers by 0.428 ns, under
+  the planned 0.5 ns.
 - Surviving mutants, each explained in runs/r1_signoff.rst: two in the
   solve-matrix generator that change no output, and one synchronizer stage
   without reset whose stale value lasts under one host cycle while the logic
   behind it is in reset.
+- Found while reading the results, not yet acted on: three clock-tree buffers
+  drive nothing (clkbuf_2_3_0_u_fitter.u_solver.gclk_round,
+  clkbuf_6_6__f_core_clk_regs, delaybuf_12_core_clk); the core_clk and
+  core_rst_n pins reach their first buffer over about 850 and 1,400 um of
+  wire; the kit's newer standard-cell Liberty (0.1.4) reads setup 0.55 ns
+  worse than the flow's 0.1.3, with which the block is built and timed
+  (doc/integration.rst).
+
+Closed:
+- Specification (doc/interface.rst, doc/plan.rst), design review table
+  (doc/design_review.rst), full-size RTL of every unit, reference model and
+  self-checking bench, coverage and mutant bars.
+- RTL freeze at commit c49375d with the outline fixed (die 2,273.36 x
+  1,420.85 um); one change under the freeze (e5f4f87) with its report as the
+  reason (runs/r6_rtl.rst). The floorplan places the frozen outline as
+  constants and its check fails on any other.
+- Size: the first synthesis put the block over the planned 31,000 cells at
+  every allowed CORDIC_STAGES (runs S0 and P1, runs/s0_p1_size.rst), so it is
+  built at 10 stages and the planned size is corrected to the measured figure
+  of about 36,700 logic cells. Nothing was padded and no function was cut.
+- Clock distribution planned from the floorplan (runs/r6_r7_closure.rst):
+  every clock item of sign-off passes, the clock cells stand off the macro
+  strips and are spread over the rails.
+- Power, drop and electromigration judged over the peak-workload window
+  (doc/plan.rst, section Power grid); grid reinforced where the load sits
+  (doc/grid.rst).
+- Hand-off views (GDS, abstract LEF, Liberty per corner, netlist, SPEF per
+  corner, SDC per mode) written by `make handoff` and read back by
+  `make handoff-readback` (runs/handoff_readback.txt); integration notes in
+  doc/integration.rst.
+- With one level, flat timing across a hierarchy does not apply.
 
 ## Building and testing
 
@@ -119,16 +133,18 @@ It runs `signoff lock`, `signoff run --only lock,design,bench,coverage,mutants`,
 the flow through global placement with its own checks (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies),
 `signoff run --early` on the placed database, and the floorplan and scan check,
-which is also run on a database with one macro flipped and must fail there.
+which must also fail on a database with one macro flipped and on one whose die
+is a site wider than the frozen outline.
 
 `make signoff` builds the design from a clean checkout to GDS in build/flow/,
-writes the hand-off views, runs the full sign-off with `--record` and then the
-project's own checks (`make checks`). It takes about two and a half hours on 8
-threads. Other targets: `make place`, `make route`, `make eco` (both repair
-rounds), `make gds` (routed GDS and layout picture) and `make handoff` (GDS,
-abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and
-SDC in build/handoff/), `make checks` and `make checks-bad`. FLOW_BUILD moves
-the flow's folder. build/ may be a link to a folder elsewhere; every result is
+writes the hand-off views, runs the full sign-off with `--record`, the
+project's own checks (`make checks`) and the read-back of the hand-off views.
+It takes about three hours on 8 threads. Other targets: `make place`,
+`make route`, `make eco` (three repair rounds on sign-off's parasitics),
+`make gds` (routed GDS and layout picture), `make handoff`, `make checks`,
+`make checks-bad`, `make handoff-readback` and `make handoff-readback-bad`.
+FLOW_BUILD moves the flow's folder, HANDOFF_DIR the views and SIGNOFF_OUT the
+sign-off run. build/ may be a link to a folder elsewhere; every result is
 rebuilt from the committed files, and a stage reruns when the content of its
 inputs changes.
 
@@ -143,5 +159,5 @@ inputs changes.
 | signoff/ | sign-off configuration, the specification's limits and the pending list |
 | scripts/ | the project's own checks, the CI steps and the design.json generator |
 | doc/ | specification, interface, review table, integration notes, grid |
-| runs/ | run table, run records, sign-off record, clock-tree reports and layout pictures |
+| runs/ | run table, run records, sign-off record, clock and grid reports and layout pictures |
 | tests/cases/ | inputs that the project's own checks use |
