@@ -155,8 +155,11 @@ capacitance pin is a buffer that the resizer put in for a long wire
 (wire21265, a buf_1 at (778.1, 922.3) driving 458 fF at slow): its loads are
 in the lower band, 350 to 700 um away beyond the middle strip, and the
 resizer's buffer positions on the straight Steiner tree fall on the strip and
-are legalized back beside the driver; the remaining slew pins are of the same
-kind. Buffering such nets along a path through the channels, as the clock
+are legalized back beside the driver; eight of the ten slew pins are on the
+same net. The other two are SRAM data pins driven by small cells over long
+wires (u_spec.u_ram_power A_DIN[4] at 0.677 ns, u_phase.u_ram0 A_DIN[12] at
+0.654 ns, against 0.595 ns). The hold delay cells that broke R5's SRAM pins
+now drive them through a buffer, and none of them is among the misses. Buffering such nets along a path through the channels, as the clock
 repeaters now are, is the fix that follows; it is not in R7. The setup misses
 are the residual pass's 16 by 16 squaring, a path of 40 cells, launched from
 res_value at 3.45 ns of clock insertion and captured at 2.75 ns: the two

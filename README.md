@@ -37,7 +37,7 @@ content hash); its sign-off run is recorded in runs/signoff.csv.
 | Setup, slow corner, func | 8.474 ns, slack >= 0 | -0.199 ns on 5 endpoints (the residual pass's squaring) | R7 |
 | Hold, every corner and mode | >= 0 | passes | R7 |
 | Clock pins, latency, port skew | sign-off's clock limits, clock-pin slew <= 150 ps | passes | R7 |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | 10 slew pins at slow and 1 capacitance pin over, on nets that cross a macro strip; fanout passes | R7 |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | 10 slew pins at slow and 1 capacitance pin over: 8 pins and the capacitance pin on one net that crosses a macro strip, 2 SRAM data pins (0.677 and 0.654 ns against 0.595 ns); fanout passes | R7 |
 | SRAM clock ahead of its read registers | 0.5 to 1.0 ns | 0.428 to 0.802 ns at slow on the routed layout; u_phase.u_ram0 under 0.5 ns | R7 |
 | Throughput figure fit_samples_per_kcycle | >= 941 | 943 (sustained workload bench) | R7 |
 | Marker latency | <= 21 cycles | 15 cycles (CORDIC_STAGES + 5) on every ramp of every bench run | R7 bench |
@@ -65,11 +65,15 @@ four):
   has 1.54 ns of core_clk skew at slow against R5's 1.20 ns, because the
   clock gates now cluster locally and the repeaters follow the channels round
   the macro strips, and the tree builder balances neither.
-- Slew and capacitance: 10 slew pins at slow and one buffer at 458 fF, on
-  nets that cross a macro strip. The resizer places its buffers on the
-  straight Steiner tree, which runs over the strip, and legalization puts them
-  back beside the driver. Such nets need buffers along a path through the
-  channels, as the clock repeaters now have.
+- Slew and capacitance: 10 slew pins at slow and one buffer at 458 fF. Eight
+  of the pins and the buffer are on one net that crosses the middle macro
+  strip: the resizer places its buffers on the straight Steiner tree, which
+  runs over the strip, and legalization puts them back beside the driver.
+  Such nets need buffers along a path through the channels, as the clock
+  repeaters now have. The other two are SRAM data pins driven by small cells
+  over long wires (u_spec.u_ram_power A_DIN[4], 0.677 ns, and
+  u_phase.u_ram0 A_DIN[12], 0.654 ns, against 0.595 ns); the hold delay cells
+  that broke R5's SRAM pins now drive them through a buffer.
 - Electromigration (the project's own check): at 1.25 times the peak-window power, the Via1 to Via4 rail stacks reach 135.7% of their share (VDD, at x = 1,205.16, y = 797.58) and 159.8% (VSS, on the core's south rail at x = 815.16 under the south VSS collector), and the VSS TopVia1 array under the north-west VSS feed 100.5%, against 414%, 336% and 108% on R5's layout at the same window. The clock cells are now spread and the stacks under them widened (runs/r6_r7_closure.rst, doc/grid.rst); what is left are single stacks where a feed or a strap end concentrates current. Three grid variants on probes and two routed layouts have missed it, each for a different cause.
 - The rtl check fails: register pairing between the RTL and the final netlist
   breaks around the residual pass's segment registers (u_fitter.segment_q,
