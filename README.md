@@ -35,7 +35,7 @@ content hash); its sign-off run is recorded in runs/signoff.csv.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Setup, slow corner, func | 8.474 ns, slack >= 0 | -0.199 ns on 5 endpoints (the residual pass's squaring) | R7 |
-| Hold, every corner and mode | >= 0 | passes | R7 |
+| Hold, every corner and mode | >= 0 | passes, worst +0.035 ns at fast | R7 |
 | Clock pins, latency, port skew | sign-off's clock limits, clock-pin slew <= 150 ps | passes | R7 |
 | Slew, capacitance, fanout | Liberty limits, fanout 8 | 10 slew pins at slow and 1 capacitance pin over: 8 pins and the capacitance pin on one net that crosses a macro strip, 2 SRAM data pins (0.677 and 0.654 ns against 0.595 ns); fanout passes | R7 |
 | SRAM clock ahead of its read registers | 0.5 to 1.0 ns | 0.428 to 0.802 ns at slow on the routed layout; u_phase.u_ram0 under 0.5 ns | R7 |
