@@ -92,7 +92,7 @@ What followed
 
 P2 and P3 placed with the flow's setup repair stopping at zero. The flow then
 gained a setup margin of 0.3 ns at placement, and run R6 placed the changed
-RTL at +0.364 ns (runs/r6_closure.rst). The paths at the top change from one
+RTL at +0.364 ns (runs/r6_r7_closure.rst). The paths at the top change from one
 placement to the next: the butterfly products stood at +0.14 ns in P2 and at
 +0.59 ns in a placement of an intermediate version of this change. The
 offset_q path of P3 is a 7-bit compare against length_q - 1 whose cells were
