@@ -12,6 +12,129 @@ set parasitics $::env(ECO_PARASITICS)
 read_spef -corner slow $parasitics/slow_1p08V_125C.spef
 read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
 
+# pins over their slew or capacitance limit at the loaded corners, as sign-off's report lists them
+proc electrical_violator_pins {} {
+  set text ""
+  with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -violators -no_line_splits
+  }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {![string match "*VIOLATED*" $line]} continue
+    set name [lindex $line 0]
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# nets whose driver can't reach its loads within the limits after repair_design: the driver gets an
+# eight-fold drive where it is a smaller buffer or inverter, and loads more than 150 um away (all of
+# them where the driver can't be sized) get a buffer of their own, placed at the load nearest their
+# centre, so that no long wire hangs on a small cell; on run R7 a one-drive buffer kept 458 fF of wire to loads 350 um away, and two SRAM
+# data pins were driven by small cells over long wires
+proc mend_electrical {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set nets {}
+  foreach pin [electrical_violator_pins] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} continue
+    set clocked 0
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      if {[get_property $load is_clock]} { set clocked 1 }
+    }
+    if {$clocked} continue
+    dict set nets [get_full_name $net] $net
+  }
+  set sized 0
+  set buffered 0
+  dict for {name net} $nets {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set driver_cell [get_cells -of_objects $driver]
+    set master [get_property [get_lib_cells -of_objects $driver_cell] name]
+    set sizable [expr {[regexp {^(sg13g2_(buf|inv))_(\d+)$} $master -> kind type drive] && $drive < 8}]
+    if {$sizable} {
+      replace_cell $driver_cell ${kind}_8
+      incr sized
+    }
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok dx dy
+    set far {}
+    set all {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] ok lx ly
+      lappend all [list $load $lx $ly]
+      if {(abs($lx - $dx) + abs($ly - $dy)) > 150.0 * $dbu} {
+        lappend far [list $load $lx $ly]
+      }
+    }
+    # a driver that can't be sized up drives its loads through a buffer among them
+    if {![llength $far] && !$sizable} {
+      set far $all
+    }
+    if {![llength $far]} continue
+    set cx 0.0
+    set cy 0.0
+    foreach item $far {
+      set cx [expr {$cx + [lindex $item 1]}]
+      set cy [expr {$cy + [lindex $item 2]}]
+    }
+    set cx [expr {$cx / [llength $far]}]
+    set cy [expr {$cy / [llength $far]}]
+    set best [lindex [lsort -real -index 0 [lmap item $far {list [expr {abs([lindex $item 1] - $cx) + abs([lindex $item 2] - $cy)}] {*}$item}]] 0]
+    set loads [lmap item $far {lindex $item 0}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [list [expr {[lindex $best 2] / double($dbu)}] [expr {[lindex $best 3] / double($dbu)}]] \
+      -buffer_name electrical_drive -net_name electrical_drive_net
+    incr buffered
+  }
+  puts "electrical misses mended: [dict size $nets] nets, $sized drivers sized up, $buffered far load groups buffered"
+  return [dict size $nets]
+}
+
+# useful skew at clock gates: where the registers behind a gate capture setup misses and what they
+# launch has room, the gate's clock comes later by buffers at its clock pin, at most four a round; on
+# run R7 the five misses that three rounds left were captured behind one gate whose clock ran 0.7 ns
+# ahead of their launch registers', while the paths those registers launch had 0.88 ns to spare
+proc clock_gate_sinks {gate} {
+  set gclk [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+  return [clock_sinks $gclk]
+}
+
+proc delay_clock_gates {step target room} {
+  set delayed 0
+  foreach gate [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1"] {
+    set capture 1e9
+    set launch 1e9
+    foreach cell [clock_gate_sinks $gate] {
+      foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+        if {[get_property $pin is_clock]} continue
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $capture} { set capture $slack }
+      }
+      foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $launch} { set launch $slack }
+      }
+    }
+    if {$capture >= $target} continue
+    set want [expr {$target - $capture}]
+    set allowed [expr {$launch - $room}]
+    set delay [expr {min($want, $allowed)}]
+    set count [expr {int(ceil($delay / $step))}]
+    if {$count < 1} continue
+    set count [expr {min($count, 4)}]
+    puts "clock gate [get_full_name $gate]: capture slack [format %.3f $capture], launch slack [format %.3f $launch], $count buffers"
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [get_full_name $gate]/CLK] -buffer_name clock_skew -net_name clock_skew_net
+    }
+    incr delayed
+  }
+  puts "clock gates delayed: $delayed"
+  return $delayed
+}
+
 # functional slack with scan_en held as sign-off holds it, then shift hold
 proc slack_summary {} {
   global func_sdc
@@ -47,6 +170,7 @@ if {$setup < 0.0 || $hold < 0.0 || $shift_hold < 0.0 || $misses > 0} {
   # wide margins, since the repaired nets are read with wire-load estimates until they are routed
   # again, and run R3 came out with 18 capacitance pins over after margins of 10%
   set_case_analysis 0 [get_ports scan_en]
+  delay_clock_gates 0.12 0.2 0.3
   repair_design -slew_margin 30 -cap_margin 30
   # setup to 0.15 ns, since routing the repaired nets again took 0.1 ns from each round of run R5
   repair_timing -setup -setup_margin 0.15 -hold -hold_margin 0.03 -repair_tns 100 -skip_last_gasp -max_passes 5
@@ -59,6 +183,9 @@ if {$setup < 0.0 || $hold < 0.0 || $shift_hold < 0.0 || $misses > 0} {
 
   # the delay cells drive the macro pins slowly, and broke their 0.595 ns transition limit on run R3
   repair_design -slew_margin 30 -cap_margin 30
+  # repair_design reads the nets it changes with wire-load models here (EST-0027) and left run R7 with
+  # 11 pins over their limits on sign-off's parasitics, so what sign-off would still see is mended
+  mend_electrical
   free_scan_enable
 
   # the scan-enable tree is constant in func, so it is repaired under the shift constraints, where

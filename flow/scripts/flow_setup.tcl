@@ -264,7 +264,7 @@ proc remove_rebuffer_chains {} {
   return [llength $chained]
 }
 
-# rail via arrays of six cuts a level (via1 to via4) at the chosen stacks, given as {net_name x y}
+# rail via arrays of fewer cuts a level (via1 to via4) at the chosen stacks, given as {net_name x y}
 # in database units, become arrays of the given number of cuts
 proc widen_rail_stacks {stacks columns} {
   set block [ord::get_db_block]
@@ -281,15 +281,16 @@ proc widen_rail_stacks {stacks columns} {
       foreach box [$swire getWires] {
         if {![$box isVia]} continue
         set via [$box getBlockVia]
-        if {$via eq "NULL" || ![regexp {^via[1-4]_[2-5]_.*_1_6_} [$via getName]]} continue
+        if {$via eq "NULL" || ![regexp {^via[1-4]_[2-5]_.*_1_(\d+)_} [$via getName] -> present]} continue
+        if {$present >= $columns} continue
         lassign [$box getViaXY] x y
         if {[dict exists $wanted $net_name,$x,$y]} {
-          lappend boxes [list $box $via $x $y]
+          lappend boxes [list $box $via $x $y $present]
         }
       }
       foreach item $boxes {
-        lassign $item box via x y
-        set name [string map [list _1_6_ _1_${columns}_] [$via getName]]
+        lassign $item box via x y present
+        set name [string map [list _1_${present}_ _1_${columns}_] [$via getName]]
         if {![dict exists $copies $name]} {
           set copy [$block findVia $name]
           if {$copy eq "NULL"} {
@@ -310,7 +311,7 @@ proc widen_rail_stacks {stacks columns} {
 }
 
 # every rail via stack as {net_name x y} in database units
-proc rail_stacks {} {
+proc rail_stacks {{cuts {6}}} {
   set block [ord::get_db_block]
   set found {}
   foreach net_name {VDD VSS} {
@@ -318,10 +319,62 @@ proc rail_stacks {} {
       foreach box [$swire getWires] {
         if {![$box isVia]} continue
         set via [$box getBlockVia]
-        if {$via eq "NULL" || ![regexp {^via1_2_.*_1_6_} [$via getName]]} continue
+        if {$via eq "NULL" || ![regexp {^via1_2_.*_1_(\d+)_} [$via getName] -> present] || $present ni $cuts} continue
         lappend found [concat $net_name [$box getViaXY]]
       }
     }
   }
   return $found
+}
+
+# the rail via stacks that carry the most current in the flow's own grid analysis of the placed
+# layout, with a nominal activity, get the given number of cuts; the estimate ranks stacks, it does
+# not judge them: on run R7's tree, sign-off's 80 hottest vss stacks ranked within the estimate's
+# hottest 250 but for seven
+proc widen_hot_stacks {count columns} {
+  global flow_build
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set by_row {}
+  foreach stack [rail_stacks {6 9}] {
+    lassign $stack net_name x y
+    dict lappend by_row $net_name,$y $x
+  }
+  set_pdnsim_net_voltage -net VDD -voltage 1.08
+  set_pdnsim_net_voltage -net VSS -voltage 0.0
+  set_power_activity -global -activity 0.2
+  estimate_parasitics -placement
+  set chosen {}
+  foreach net_name {VDD VSS} {
+    set file $flow_build/reports/5_1_cts_${net_name}_currents.csv
+    analyze_power_grid -net $net_name -corner slow -enable_em -em_outfile $file
+    set currents {}
+    set handle [open $file]
+    gets $handle
+    while {[gets $handle line] >= 0} {
+      lassign [split $line ,] layer0 x0 y0 layer1 x1 y1 current
+      if {!(($layer0 eq "Metal1" && $layer1 eq "Metal2") || ($layer0 eq "Metal2" && $layer1 eq "Metal1"))} continue
+      set x [expr {round(($layer0 eq "Metal2" ? $x0 : $x1) * $dbu)}]
+      set y [expr {round(($layer0 eq "Metal2" ? $y0 : $y1) * $dbu)}]
+      if {![dict exists $by_row $net_name,$y]} continue
+      set best ""
+      foreach sx [dict get $by_row $net_name,$y] {
+        if {$best eq "" || abs($sx - $x) < abs($best - $x)} {
+          set best $sx
+        }
+      }
+      if {abs($best - $x) > 5 * $dbu} continue
+      dict incr currents "$net_name $best $y" 0
+      dict set currents "$net_name $best $y" [expr {[dict get $currents "$net_name $best $y"] + abs($current)}]
+    }
+    close $handle
+    set ranked [lsort -real -decreasing -stride 2 -index 1 $currents]
+    set taken 0
+    foreach {stack current} $ranked {
+      if {$taken >= $count} break
+      lappend chosen $stack
+      incr taken
+    }
+    puts "$net_name: hottest rail stack [lindex $ranked 0] carries [format %.4f [expr {[lindex $ranked 1] * 1e3}]] mA in the estimate"
+  }
+  puts "rail via stacks hottest in the estimate widened to $columns cuts: [llength $chosen], [widen_rail_stacks $chosen $columns] arrays"
 }

@@ -58,7 +58,7 @@ proc um {value} {
   return [expr {round($value * $dbu / double($grid)) * $grid}]
 }
 
-# straps of one net whose centre lies in [x0, x1]
+# straps of one net that lie within [x0, x1]
 proc straps_between {net x0 x1} {
   global top_metal dbu
   set found {}
@@ -66,13 +66,45 @@ proc straps_between {net x0 x1} {
     foreach box [$swire getWires] {
       if {[$box getTechLayer] ne $top_metal || [$box isVia]} continue
       if {[$box getDX] >= [$box getDY]} continue
-      set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      if {$centre >= $x0 && $centre <= $x1} {
+      if {[$box xMin] >= [um $x0] && [$box xMax] <= [um $x1]} {
         lappend found $box
       }
     }
   }
   return $found
+}
+
+# a collector reaches out over a strap of its net that straddles one of its ends, where no collector
+# of the other net on that edge comes within 3 um; on run R7 the vss strap at x = 755.16 fell into the
+# 6 um between a north and a south collector and was joined to neither, and the rail stacks of its
+# neighbour by the south feed carried 160% of their share
+proc collector_span {net_name side x0 x1} {
+  global block collectors dbu
+  set net [$block findNet $net_name]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] ne $::top_metal || [$box isVia]} continue
+      if {[$box getDX] >= [$box getDY]} continue
+      set bx0 [expr {[$box xMin] / double($dbu)}]
+      set bx1 [expr {[$box xMax] / double($dbu)}]
+      if {$bx1 <= $x0 || $bx0 >= $x1 || ($bx0 >= $x0 && $bx1 <= $x1)} continue
+      set nx0 [expr {min($x0, $bx0)}]
+      set nx1 [expr {max($x1, $bx1)}]
+      set clear 1
+      foreach other $collectors {
+        lassign $other other_net other_side ox0 ox1
+        if {$other_net eq $net_name || $other_side ne $side} continue
+        if {$ox0 < $nx1 + 3.0 && $ox1 > $nx0 - 3.0} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        set x0 $nx0
+        set x1 $nx1
+      }
+    }
+  }
+  return [list $x0 $x1]
 }
 
 # a feed point: the block pin at the die edge, a collector in the margin along [x0, x1], and
@@ -110,43 +142,80 @@ proc add_feed {net_name side x0 x1 pin_x0 index} {
   odb::dbBox_create $pin $top_metal [um $pin_x0] [um $pin_y0] [um [expr {$pin_x0 + $pin_width}]] [um $pin_y1]
   $pin setPlacementStatus FIRM
   global feed_report
-  puts $feed_report "$net_name $side [format %.2f [expr {$pin_x0 + $pin_width / 2.0}]] [format %.2f [expr {($collector_y0 + $collector_y1) / 2.0}]] straps $joined"
+  puts $feed_report "$net_name $side [format %.2f [expr {$pin_x0 + $pin_width / 2.0}]] [format %.2f [expr {($collector_y0 + $collector_y1) / 2.0}]] collector [format %.2f $x0] to [format %.2f $x1] straps $joined"
 }
 
 # three feed points on the north edge and two on the south, each a vdd and vss pair side by
 # side; collectors reach half way to the next pair so each edge is shared out
 set reach [expr {$die_width / 6.0 - $pin_gap}]
 set feed_report [open $flow_build/reports/feed_points.txt w]
+set collectors {}
 set index 0
-set first_vss_collector $die_width
-set last_vdd_collector 0.0
 foreach {side fraction} {north 1 north 3 north 5 south 2 south 4} {
   set centre [expr {$die_width * $fraction / 6.0}]
   set vdd_x1 [expr {$centre - $pin_gap / 2.0}]
   set vss_x0 [expr {$centre + $pin_gap / 2.0}]
-  add_feed VDD $side [expr {max(20.0, $vdd_x1 - $reach)}] $vdd_x1 [expr {$vdd_x1 - $pin_width}] $index
-  add_feed VSS $side $vss_x0 [expr {min($die_width - 20.0, $vss_x0 + $reach)}] $vss_x0 $index
-  set first_vss_collector [expr {min($first_vss_collector, $vss_x0)}]
-  set last_vdd_collector [expr {max($last_vdd_collector, $vdd_x1)}]
+  lappend collectors [list VDD $side [expr {max(20.0, $vdd_x1 - $reach)}] $vdd_x1 [expr {$vdd_x1 - $pin_width}] $index]
+  lappend collectors [list VSS $side $vss_x0 [expr {min($die_width - 20.0, $vss_x0 + $reach)}] $vss_x0 $index]
   incr index
+}
+set spans {}
+foreach collector $collectors {
+  lassign $collector net_name side x0 x1 pin_x0 index
+  lappend spans [list $net_name $side {*}[collector_span $net_name $side $x0 $x1] $pin_x0 $index]
+}
+foreach span $spans {
+  add_feed {*}$span
 }
 
 close $feed_report
 
-# the vss straps west of the first vss collector and the vdd straps east of the last vdd collector
-# are fed only through the rails and the metal5 straps, so the rail via stacks of the two unfed
-# straps next to a fed one pass the current of the straps beyond them too, and get twice the cuts;
-# on a probe of the clock-tree changes the stacks of the nearest one were the worst vss stacks (172%)
+# straps that no collector joins (the vss straps west of the north-west feed and the vdd straps east
+# of the north-east one) are fed only through the rails and the metal5 straps, so their rail via
+# stacks, and those of the first joined strap beside them, pass the current of the straps beyond them
+# too, and get twice the cuts; on run R7 the stacks of the two nearest unfed vss straps had twelve
+# cuts and carried 153% of their share, and the first joined strap's six carried 138%
+set joined_straps {}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] ne $top_metal || [$box isVia]} continue
+      if {[$box getDX] >= [$box getDY]} continue
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {[$box yMax] > [um $core_y1] || [$box yMin] < [um $core_y0]} {
+        dict set joined_straps $net_name,$centre 1
+      }
+    }
+  }
+}
+set strap_xs {}
+foreach stack [rail_stacks] {
+  lassign $stack net_name x y
+  dict set strap_xs $net_name $x 1
+}
+set widened_xs {}
+foreach net_name {VDD VSS} {
+  set xs [lsort -integer [dict keys [dict get $strap_xs $net_name]]]
+  set fed [lmap x $xs {dict exists $joined_straps $net_name,$x}]
+  for {set i 0} {$i < [llength $xs]} {incr i} {
+    set x [lindex $xs $i]
+    set near_unfed [expr {![lindex $fed $i] || ($i > 0 && ![lindex $fed [expr {$i - 1}]]) ||
+                          ($i + 1 < [llength $xs] && ![lindex $fed [expr {$i + 1}]])}]
+    if {$near_unfed} {
+      dict set widened_xs $net_name,$x 1
+    }
+  }
+}
 set unfed {}
 foreach stack [rail_stacks] {
   lassign $stack net_name x y
-  set x [expr {$x / double($dbu)}]
-  if {($net_name eq "VSS" && $x < $first_vss_collector && $x > $first_vss_collector - 130.0) ||
-      ($net_name eq "VDD" && $x > $last_vdd_collector && $x < $last_vdd_collector + 130.0)} {
+  if {[dict exists $widened_xs $net_name,$x]} {
     lappend unfed $stack
   }
 }
-puts "rail via stacks of unfed straps widened to 12 cuts: [llength $unfed], [widen_rail_stacks $unfed 12] arrays"
+puts "straps widened as unfed or beside an unfed one: [join [lsort [dict keys $widened_xs]] { }]"
+puts "rail via stacks of unfed straps and their neighbours widened to 12 cuts: [llength $unfed], [widen_rail_stacks $unfed 12] arrays"
 
 # every supply pin on a net and every net joined up
 foreach net_name {VDD VSS} {
