@@ -74,7 +74,8 @@ proc straps_between {net x0 x1} {
   return $found
 }
 
-# a collector reaches out over a strap of its net that straddles one of its ends, where no collector
+# a collector reaches out over a strap of its net that straddles or nearly meets one of its ends (within
+# the 6 um gap of a feed pair), where no collector
 # of the other net on that edge comes within 3 um; on run R7 the vss strap at x = 755.16 fell into the
 # 6 um between a north and a south collector and was joined to neither, and the rail stacks of its
 # neighbour by the south feed carried 160% of their share
@@ -87,7 +88,7 @@ proc collector_span {net_name side x0 x1} {
       if {[$box getDX] >= [$box getDY]} continue
       set bx0 [expr {[$box xMin] / double($dbu)}]
       set bx1 [expr {[$box xMax] / double($dbu)}]
-      if {$bx1 <= $x0 || $bx0 >= $x1 || ($bx0 >= $x0 && $bx1 <= $x1)} continue
+      if {$bx1 < $x0 - 6.0 || $bx0 > $x1 + 6.0 || ($bx0 >= $x0 && $bx1 <= $x1)} continue
       set nx0 [expr {min($x0, $bx0)}]
       set nx1 [expr {max($x1, $bx1)}]
       set clear 1
@@ -171,10 +172,11 @@ foreach span $spans {
 close $feed_report
 
 # straps that no collector joins (the vss straps west of the north-west feed and the vdd straps east
-# of the north-east one) are fed only through the rails and the metal5 straps, so their rail via
-# stacks, and those of the first joined strap beside them, pass the current of the straps beyond them
-# too, and get twice the cuts; on run R7 the stacks of the two nearest unfed vss straps had twelve
-# cuts and carried 153% of their share, and the first joined strap's six carried 138%
+# of the north-east one) are fed only through the rails and the metal5 straps, so the rail via stacks
+# of the two unfed straps next to a joined one, and of that joined strap, pass the current of the
+# straps beyond them too, and get twice the cuts, the nearest unfed strap three times (its arrays then
+# reach past the 5 um strap on metal2 to metal5); on run R7 the stacks of the nearest unfed vss strap
+# had twelve cuts and carried 153% of their share, and the first joined strap's six carried 138%
 set joined_straps {}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
@@ -183,7 +185,7 @@ foreach net_name {VDD VSS} {
       if {[$box getTechLayer] ne $top_metal || [$box isVia]} continue
       if {[$box getDX] >= [$box getDY]} continue
       set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-      if {[$box yMax] > [um $core_y1] || [$box yMin] < [um $core_y0]} {
+      if {[$box yMax] > [um [expr {$core_y1 + 3.0}]] || [$box yMin] < [um [expr {$core_y0 - 3.0}]]} {
         dict set joined_straps $net_name,$centre 1
       }
     }
@@ -198,24 +200,38 @@ set widened_xs {}
 foreach net_name {VDD VSS} {
   set xs [lsort -integer [dict keys [dict get $strap_xs $net_name]]]
   set fed [lmap x $xs {dict exists $joined_straps $net_name,$x}]
+  set fed_xs {}
+  foreach x $xs f $fed {
+    if {$f} { lappend fed_xs $x }
+  }
   for {set i 0} {$i < [llength $xs]} {incr i} {
     set x [lindex $xs $i]
-    set near_unfed [expr {![lindex $fed $i] || ($i > 0 && ![lindex $fed [expr {$i - 1}]]) ||
-                          ($i + 1 < [llength $xs] && ![lindex $fed [expr {$i + 1}]])}]
-    if {$near_unfed} {
-      dict set widened_xs $net_name,$x 1
+    if {[lindex $fed $i]} {
+      set chosen [expr {($i > 0 && ![lindex $fed [expr {$i - 1}]]) ||
+                        ($i + 1 < [llength $xs] && ![lindex $fed [expr {$i + 1}]])}]
+    } else {
+      set distance 1e12
+      foreach fx $fed_xs {
+        set distance [expr {min($distance, abs($fx - $x))}]
+      }
+      set chosen [expr {$distance <= [um 130.0] ? ($distance <= [um 70.0] ? 18 : 12) : 0}]
+    }
+    if {$chosen} {
+      dict set widened_xs $net_name,$x [expr {$chosen == 1 ? 12 : $chosen}]
     }
   }
 }
-set unfed {}
+set unfed {12 {} 18 {}}
 foreach stack [rail_stacks] {
   lassign $stack net_name x y
   if {[dict exists $widened_xs $net_name,$x]} {
-    lappend unfed $stack
+    dict lappend unfed [dict get $widened_xs $net_name,$x] $stack
   }
 }
-puts "straps widened as unfed or beside an unfed one: [join [lsort [dict keys $widened_xs]] { }]"
-puts "rail via stacks of unfed straps and their neighbours widened to 12 cuts: [llength $unfed], [widen_rail_stacks $unfed 12] arrays"
+puts "straps widened as unfed or beside an unfed one, with their cuts: $widened_xs"
+foreach columns {12 18} {
+  puts "rail via stacks of unfed straps and their neighbours widened to $columns cuts: [llength [dict get $unfed $columns]], [widen_rail_stacks [dict get $unfed $columns] $columns] arrays"
+}
 
 # every supply pin on a net and every net joined up
 foreach net_name {VDD VSS} {
