@@ -171,6 +171,10 @@ if {$setup < 0.0 || $hold < 0.0 || $shift_hold < 0.0 || $misses > 0} {
   # again, and run R3 came out with 18 capacitance pins over after margins of 10%
   set_case_analysis 0 [get_ports scan_en]
   delay_clock_gates 0.12 0.2 0.3
+  # first while every net still has sign-off's parasitics: on a test round from run R7's last
+  # database, repair_design rebuffered the net over its capacitance limit with a one-drive buffer
+  # again, since it reads the nets that it builds with wire-load models
+  mend_electrical
   repair_design -slew_margin 30 -cap_margin 30
   # setup to 0.15 ns, since routing the repaired nets again took 0.1 ns from each round of run R5
   repair_timing -setup -setup_margin 0.15 -hold -hold_margin 0.03 -repair_tns 100 -skip_last_gasp -max_passes 5
@@ -184,7 +188,7 @@ if {$setup < 0.0 || $hold < 0.0 || $shift_hold < 0.0 || $misses > 0} {
   # the delay cells drive the macro pins slowly, and broke their 0.595 ns transition limit on run R3
   repair_design -slew_margin 30 -cap_margin 30
   # repair_design reads the nets it changes with wire-load models here (EST-0027) and left run R7 with
-  # 11 pins over their limits on sign-off's parasitics, so what sign-off would still see is mended
+  # 11 pins over their limits on sign-off's parasitics, so what is still seen over is mended again
   mend_electrical
   free_scan_enable
 
