@@ -38,11 +38,6 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8474
 export REMOVE_ABC_BUFFERS = 1
 
-# no state-machine extraction: with the residual pass's segment registers of commit e5f4f87, sign-off's
-# RTL-to-netlist check could not pair the registers of the recoded state machines and failed on 1,769
-# of them, on placed netlists too; without extraction it passes on the placed netlist (run P4), and
-# the state registers keep the RTL's encoding
-export SYNTH_ARGS = -nofsm
 
 # abc would otherwise use input pads as buffers
 export DONT_USE_CELLS = sg13g2_IOPad*

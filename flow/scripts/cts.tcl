@@ -658,7 +658,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 widen_clock_stacks 9
-widen_hot_stacks 150 12
+widen_hot_stacks 150 12 9
 
 # tree report at the slow corner, latest arrivals, and the fast corner, earliest
 estimate_parasitics -placement

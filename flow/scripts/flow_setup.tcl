@@ -331,9 +331,18 @@ proc rail_stacks {{cuts {6}}} {
 # layout, with a nominal activity, get the given number of cuts; the estimate ranks stacks, it does
 # not judge them: on run R7's tree, sign-off's 80 hottest vss stacks ranked within the estimate's
 # hottest 250 but for seven
-proc widen_hot_stacks {count columns} {
+proc widen_hot_stacks {count columns channel_columns} {
   global flow_build
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  # within 50 um of a macro (the channels between the macro strips and at their mouths) a hot stack
+  # gets fewer cuts: on a first try with twelve there, global routing overflowed in the vertical
+  # channel (44 overflows, GCells with no horizontal capacity left)
+  set near_macro {}
+  foreach inst [sram_instances] {
+    set box [$inst getBBox]
+    lappend near_macro [list [expr {[$box xMin] - 50 * $dbu}] [expr {[$box yMin] - 50 * $dbu}] \
+      [expr {[$box xMax] + 50 * $dbu}] [expr {[$box yMax] + 50 * $dbu}]]
+  }
   set by_row {}
   foreach stack [rail_stacks {6 9}] {
     lassign $stack net_name x y
@@ -344,6 +353,7 @@ proc widen_hot_stacks {count columns} {
   set_power_activity -global -activity 0.2
   estimate_parasitics -placement
   set chosen {}
+  set chosen_channel {}
   foreach net_name {VDD VSS} {
     set file $flow_build/reports/5_1_cts_${net_name}_currents.csv
     analyze_power_grid -net $net_name -corner slow -enable_em -em_outfile $file
@@ -371,10 +381,23 @@ proc widen_hot_stacks {count columns} {
     set taken 0
     foreach {stack current} $ranked {
       if {$taken >= $count} break
-      lappend chosen $stack
+      lassign $stack stack_net x y
+      set in_channel 0
+      foreach box $near_macro {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          set in_channel 1
+        }
+      }
+      if {$in_channel} {
+        lappend chosen_channel $stack
+      } else {
+        lappend chosen $stack
+      }
       incr taken
     }
     puts "$net_name: hottest rail stack [lindex $ranked 0] carries [format %.4f [expr {[lindex $ranked 1] * 1e3}]] mA in the estimate"
   }
   puts "rail via stacks hottest in the estimate widened to $columns cuts: [llength $chosen], [widen_rail_stacks $chosen $columns] arrays"
+  puts "rail via stacks hottest in the estimate within 50 um of a macro widened to $channel_columns cuts: [llength $chosen_channel], [widen_rail_stacks $chosen_channel $channel_columns] arrays"
 }
