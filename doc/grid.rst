@@ -6,8 +6,9 @@ edge and two on the south, to every standard cell and SRAM macro of the frozen
 die (2,273.36 x 1,420.85 um, core from (20.16, 22.68) to (2,253.12,
 1,398.60) um). It uses Metal1, Metal5 and TopMetal1 only. TopMetal2 carries
 no shape of the block and is left to the chip, whose TopMetal2 straps land on
-the feed pins. The grid is built by flow/scripts/pdn.tcl. The tables give it
-as built in the layout of run R7, with coordinates in um from the die's
+the feed pins. The grid is built by flow/scripts/pdn.tcl and, for the local
+reinforcement after the clock tree, by flow/scripts/cts.tcl. The tables give it
+as built in the layout of run R9, with coordinates in um from the die's
 south-west corner.
 
 Layers
@@ -77,19 +78,25 @@ Vias
 
    * - Crossing
      - Array at each crossing
-     - Crossings, VDD / VSS (run R7)
+     - Crossings, VDD / VSS (run R9)
    * - Metal1 rail and TopMetal1 strap
      - stacked Via1 to Via4 arrays of 1 x 6 cuts, TopVia1 array of 1 x 5
-     - 3,297 / 3,269
+     - 3,189 / 3,158
    * - the same, where a clock cell stands within 30 um on each side of the
-       stack
+       stack, or a hot stack within 50 um of a macro (below)
      - Via1 to Via4 arrays of 1 x 9 cuts
-     - 632 / 597
-   * - the same, on the two straps next to the first fed one whose net has no
-       collector above them (VSS west of x = 381.90, VDD east of
-       x = 1,891.47), within 130 um of it
+     - 591 / 533
+   * - the same, on the second unfed strap from a joined one and on that
+       joined strap (VDD x = 1,985.16 and 1,865.16, VSS x = 275.16 and
+       395.16), and at the hottest stacks of the flow's own grid estimate
+       after the tree
      - Via1 to Via4 arrays of 1 x 12 cuts
-     - 148 / 268
+     - 223 / 358
+   * - the same, on the unfed strap next to a joined one (VDD x = 1,925.16,
+       VSS x = 335.16)
+     - Via1 to Via4 arrays of 1 x 18 cuts, reaching past the 5 um strap on
+       Metal2 to Metal5
+     - 74 / 85
    * - Metal5 logic strap and TopMetal1 strap
      - TopVia1 array of 1 x 5
      - 247 / 276
@@ -101,11 +108,15 @@ Vias
      - 4,608 / 5,096
 
 The wider arrays are the grid's local reinforcement, placed by query: the
-clock-tree stage widens the stacks beside its own cells once they are placed,
-and the grid stage widens those of the unfed straps from the positions of the
-collectors. Twelve cuts at every stack near a clock cell left global routing
-with overflow at the mouths of the vertical channel, so the clock stacks take
-nine.
+grid stage widens those of the unfed straps from the positions of the
+collectors; the clock-tree stage widens the stacks beside its own cells once
+they are placed, then runs the flow's grid analysis (analyze_power_grid at the
+slow corner, a nominal activity of 0.2, placement parasitics) and widens the
+150 stacks of each net that carry the most current in it, to 12 cuts, or to 9
+within 50 um of a macro. The estimate ranks stacks and does not judge them.
+Twelve cuts at every stack near a clock cell, or at hot stacks in the vertical
+channel, left global routing with overflow in the channel, hence the nine
+there.
 
 Feed points
 -----------
@@ -115,8 +126,10 @@ VSS to the east, 6 um apart, and the chip's TopMetal2 strap of each net lands
 on its own pin. The pins run from y = 1,402.60 to the die edge on the north
 side and from the die edge to y = 18.68 on the south side. A collector runs
 from each pin along the edge, west for VDD and east for VSS, and every
-TopMetal1 strap of the same net whose centre lies under it is carried out to
-it.
+TopMetal1 strap of the same net that lies under it is carried out to it. A
+collector reaches over a strap of its net that straddles or nearly meets its
+end, within the 6 um gap of a feed pair, where no collector of the other net
+on that edge comes within 3 um.
 
 .. list-table:: Feed points on the frozen die
    :header-rows: 1
@@ -130,7 +143,7 @@ it.
      - 365.90 to 375.90
      - 20.00 to 375.90, 6 straps from 65.16 to 365.16
      - 381.90 to 391.90
-     - 381.90 to 754.79, 6 straps from 395.16 to 695.16
+     - 381.89 to 757.66, 7 straps from 395.16 to 755.16
    * - north, 1/2 (1,136.68)
      - 1,123.68 to 1,133.68
      - 760.79 to 1,133.68, 6 straps from 785.16 to 1,085.16
@@ -150,13 +163,13 @@ it.
      - 1,502.58 to 1,512.58
      - 1,139.68 to 1,512.58, 7 straps from 1,145.16 to 1,505.16
      - 1,518.58 to 1,528.58
-     - 1,518.58 to 1,891.47, 6 straps from 1,535.16 to 1,835.16
+     - 1,518.57 to 1,897.66, 7 straps from 1,535.16 to 1,895.16
 
 The collectors of one net alternate between the north and south edges, so a
-joined strap is fed at one end. Six VDD straps east of x = 1,891.47 and eight
-VSS straps (the six west of x = 381.90 and those at x = 755.16 and 1,895.16,
-which fall in the 6 um gaps between two collectors) are fed through the Metal5
-straps and the rails.
+joined strap is fed at one end. Six VDD straps east of x = 1,891.47 and six
+VSS straps west of x = 381.89 are fed through the Metal5 straps and the rails.
+On run R7 the VSS straps at x = 755.16 and 1,895.16, which fall in the 6 um
+gaps between two collectors, were joined to neither; they now are.
 
 Drop and electromigration
 -------------------------
@@ -165,54 +178,58 @@ Static IR drop must stay at or below 2% per net, and every strap and via below
 70% of the technology LEF's DCCURRENTDENSITY, both at 1.25 times the
 peak-workload power. Cut layers are read per um2 of cut area. The power is
 taken over the peak window of the Cleobury-RLA design plan (section Power
-grid): 70.73 mW at the typical corner on run R7, 58.9 mA per net. A share is
+grid): 70.95 mW at the typical corner on run R9, 59.1 mA per net. A share is
 the fraction of the 70% limit that is used, so a share above 100% fails.
 
-.. list-table:: Drop and worst item of each layer, run R7 at the peak window
+.. list-table:: Drop and worst item of each layer, run R9 at the peak window
    :header-rows: 1
 
    * - Figure
      - VDD
      - VSS
    * - drop at the workload power
-     - 0.45% (5.34 mV)
-     - 0.68% (8.18 mV)
+     - 0.45% (5.37 mV)
+     - 0.67% (8.07 mV)
    * - drop at 1.25 times it, limit 2%
      - 0.56%
-     - 0.85%
+     - 0.84%
    * - worst node
-     - clkbuf_leaf_185_core_clk_regs at (1,223.00, 752.67)
+     - clock_repeater19612 at (1,230.20, 752.67)
      - scan_out_buffer_6 at (29.94, 1,231.97)
    * - Metal1 rail
-     - 47% at (1,261.9, 283.5)
-     - 85% at (321.3, 1,156.7)
-   * - Via1 to Via4 rail stack, 6 cuts a level
-     - 136% at (1,205.16, 797.58)
-     - 160% at (815.16, 22.68)
+     - 53% at (1,256.2, 464.9)
+     - 89% at (321.3, 1,156.7)
+   * - Via1 to Via4 rail stack
+     - 112.2% at (1,205.16, 752.22), 9 cuts a level
+     - 153.8% at (815.16, 22.68), 6 cuts a level
    * - Metal5 strap, over an SRAM
      - 42%
-     - 42%
+     - 45%
    * - TopVia1 array of 25 cuts, over an SRAM
-     - 75% at (365.16, 1,380.26)
-     - 100.5% at (395.16, 1,390.26)
+     - 75.5% at (365.16, 1,380.26)
+     - 107.0% at (395.16, 1,390.26)
    * - TopMetal1 strap
-     - 19%
-     - 24%
+     - 20%
+     - 26%
    * - largest feed pin current, at 1.25 times the power
-     - 18.1 mA (north, 1/6)
-     - 25.0 mA (north, 1/6)
+     - 18.2 mA (north, 1/6)
+     - 26.8 mA (north, 1/6)
 
-The drop meets its limit with more than half to spare. The north-west VSS pin
-carries twice the current of the other VSS pins, because the six VSS straps
-west of it lie under no collector of their net. The rail via stacks
-still fail, no longer under rows of clock cells but at single stacks where
-current gathers: the VSS one on the core's south rail under the south
-VSS collector at a third of the width, the VDD one beside the vertical channel. The VSS TopVia1 array
-under the north-west VSS feed pin, which takes 4.3 mA into the straps of
-u_phase.u_ram0, is at its limit. Figures over an SRAM rest on the macros'
+The drop meets its limit with more than half to spare. Electromigration does
+not: on R9, 1 VDD and 36 VSS rail stacks are over their share (R7: 3 and 76).
+The worst VSS stacks stand on the straps at x = 815.16 and 755.16 near the
+south edge, beside the south VSS feed at a third of the width: the strap at
+755.16 is now joined to the north collector, but at the south its nearest
+collector end belongs to VDD, so the current of the cells round the south feed
+reaches it through the rails and the stacks of the joined strap at 815.16.
+The VDD one is a 9-cut stack in the vertical channel, where twelve cuts
+overflowed global routing. The north-west VSS feed pin carries 36% of its net's
+current, because the six VSS straps west of it lie under no collector of their
+net, and the TopVia1 array under it, which takes 4.6 mA into the straps of
+u_phase.u_ram0, is over its share. Figures over an SRAM rest on the macros'
 abstract models: their power comes from the kit's Liberty at the typical
 corner and reaches the grid at the Metal4 pins of their LEF abstracts, so the
 Via4 arrays and the straps over a macro are estimates and the drop inside a
 macro is not seen. The grid variants that led to this grid are recorded in
-runs/, in the power grid variants record and the closure record of runs R6
-and R7.
+runs/, in the power grid variants record and the closure records of runs R6
+and R7 and of runs R8 and R9.

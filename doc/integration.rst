@@ -9,11 +9,13 @@ the host clock. Its behaviour at the ports is specified in the Cleobury-RLA
 interface specification, and its implementation in the Cleobury-RLA design
 plan.
 
-Figures name the run that produced them. Run R7 is `make signoff` at commit
-d0c350e on the RTL of commit e5f4f87, with the clock distribution, grid and
-three post-route repair rounds of those scripts. The power over the whole
-sustained run is that of run R5, since R7's sign-off judges the peak window
-only.
+Figures name the run that produced them. Run R9 is `make signoff` from an
+empty folder with the flow of commit 824dc61 on the RTL of commit e5f4f87, and
+is the database of release 1.0; run R7 (commit d0c350e) is the run before it,
+with the same RTL, synthesis and placement, and differs in the grid's local
+reinforcement and the post-route repair. Figures still named R7 below were not
+read again on R9. The power over the whole sustained run is that of run R5,
+since the later sign-offs judge the peak window only.
 
 Outline and layers
 ------------------
@@ -176,12 +178,12 @@ hand-off netlist with each corner's SPEF and the constraints' 5% derates. The
 SRAM clock pins are clocked 0.5 to 1.0 ns ahead of their read registers on
 purpose, and the clock gates ahead of the registers behind them, which widens
 the spread of core_clk. The shift mode differs from the functional one only in
-its period and case analysis, and in run R7 it gave the same figures at every
-corner to within 1 ps.
+its period and case analysis, and in run R9 it gave the same figures at every
+corner.
 The hand-off Liberty carries its own insertion delay of each clock as
 min_clock_tree_path and max_clock_tree_path.
 
-.. list-table:: Clock insertion delay and skew, func and shift (run R7)
+.. list-table:: Clock insertion delay and skew, func and shift (run R9)
    :header-rows: 1
 
    * - Clock
@@ -191,42 +193,43 @@ min_clock_tree_path and max_clock_tree_path.
      - Hold skew
    * - core_clk
      - slow
-     - 2.120 to 4.125 ns
-     - 1.974 ns
-     - -1.570 ns
+     - 2.115 to 4.207 ns
+     - 1.931 ns
+     - -1.746 ns
    * - core_clk
      - typical
-     - 1.310 to 2.604 ns
-     - 1.306 ns
-     - -0.994 ns
+     - 1.307 to 2.606 ns
+     - 1.286 ns
+     - -1.097 ns
    * - core_clk
      - fast
-     - 0.864 to 1.744 ns
-     - 0.934 ns
-     - -0.674 ns
+     - 0.863 to 1.745 ns
+     - 0.927 ns
+     - -0.736 ns
    * - host_clk
      - slow
-     - 1.009 to 1.365 ns
-     - 0.942 ns
-     - 0.433 ns
+     - 1.019 to 1.383 ns
+     - 0.949 ns
+     - 0.436 ns
    * - host_clk
      - typical
-     - 0.626 to 0.856 ns
-     - 0.698 ns
-     - -0.271 ns
+     - 0.628 to 0.871 ns
+     - 0.700 ns
+     - -0.281 ns
    * - host_clk
      - fast
-     - 0.410 to 0.564 ns
-     - 0.563 ns
-     - -0.199 ns
+     - 0.407 to 0.579 ns
+     - 0.561 ns
+     - -0.210 ns
 
 The skew columns are OpenSTA's report_clock_skew, the worst difference in
 clock arrival between the launching and capturing clock pins of a timed path,
-uncertainty and reconvergence included. In run R7 the worst setup pair of
-core_clk is a register and a clock gate of the segment solver at every corner.
-Its worst hold pair is an SRAM clock pin and its read register at slow and
-typical, whose skew is the planned one, and the core reset synchronizer and a
-ramp detector register at fast.
+uncertainty and reconvergence included. In run R9 at slow the worst setup
+pair of core_clk is a register and a clock gate of the segment solver, and its
+worst hold pair two registers of the solver, the capturing one behind a gate
+whose clock the post-route repair delays on purpose (useful skew, the
+Cleobury-RLA closure record of runs R8 and R9). The block's own hold slack is
++0.015 ns at fast on the views as read back.
 
 Resets
 ------
@@ -294,7 +297,7 @@ from their pins to the flops, bypassing the synchronizers, so the chip must
 hold core_rst_n and host_rst_n high during shift and capture. The SRAMs are
 not covered by scan, and their BIST ports are tied off inside the block.
 
-.. list-table:: Scan chains (run R7, as stitched)
+.. list-table:: Scan chains (run R9, as stitched; R7 alike)
    :header-rows: 1
 
    * - Chain
@@ -356,7 +359,7 @@ die edge 18.25 um (north) or 18.68 um (south) into the block, VDD to the west
 and VSS to the east, 6 um apart. The Cleobury-RLA power grid description gives
 the collectors and straps behind the pins.
 
-.. list-table:: Feed points, x from the west die edge (run R7, placed alike in run R5)
+.. list-table:: Feed points, x from the west die edge (runs R5, R7 and R9 alike)
    :header-rows: 1
 
    * - Feed point
@@ -411,15 +414,15 @@ grid up to the feed points adds to it, so the chip's IR budget must leave that
      - 24.62 mW
      - 53.3 mA
    * - peak window of the sustained run
-     - R7
-     - 70.73 mW
+     - R9
+     - 70.95 mW
      - 27.90 mW
-     - 58.9 mA, 73.7 mA at 1.25 times
+     - 59.1 mA, 73.9 mA at 1.25 times
 
 The peak window is defined in the Cleobury-RLA design plan, section Power
 grid. The SRAM share comes from the kit's Liberty models and is an estimate.
-Run R7 gives a static drop of 0.45% on VDD and 0.68% on VSS at the peak-window
-power, 0.56% and 0.85% at 1.25 times it.
+Run R9 gives a static drop of 0.45% on VDD and 0.67% on VSS at the peak-window
+power, 0.56% and 0.84% at 1.25 times it.
 
 Hand-off views
 --------------
@@ -479,25 +482,24 @@ runs/handoff_readback.txt.
 Sign-off status
 ---------------
 
-The block is not signed off. At the time of writing, the sign-off of run R7
-is open. The items below stand open, and figures that these notes do not give
-are in the README, section Status.
+The block is not signed off. The sign-off of run R9 is open on one item, and
+the project's electromigration check fails; every other check of sign-off
+passes, setup (+0.0055 ns at slow, +0.017 ns on the views as read back) and
+slew among them. Figures that these notes do not give are in the README,
+section Status.
 
-.. list-table:: Open items at run R7
+.. list-table:: Open items at run R9
    :header-rows: 1
 
    * - Item
      - Figure
-   * - setup at slow in func
-     - about -0.2 ns on 5 endpoints (-0.188 ns in the read-back of R7's views)
-   * - slew and capacitance
-     - pins over their limits on a few nets that cross a macro strip, counted
-       in the README
    * - rtl check (RTL against the final netlist)
-     - fails on register pairing around the segment registers of the residual
-       pass
+     - fails on register pairing once synthesis recodes the state machines;
+       passes on a placed netlist synthesized without recoding, whose layout
+       is not yet built
    * - electromigration (the project's own check)
-     - pending, given in the README
+     - rail via stacks at 153.8% (VSS) and 112.2% (VDD) of their share at
+       1.25 times the peak-window power, one TopVia1 array at 107.0%
 
 Known limits
 ------------

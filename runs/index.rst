@@ -155,11 +155,84 @@ area without the macros (1,128,218 um2).
      - 0 (sign-off)
      - 868,729 with tree, repair and decap
      - r6_r7_closure.rst
+   * - R8
+     - c4058d2 (flow of 45eec82, RTL of e5f4f87)
+     - `make signoff` from an empty folder in a clean clone, 8 threads: every
+       stage rebuilt, three repair rounds, GDS, full sign-off (SIGNOFF OPEN);
+       the make was stopped during the sign-off, which ran to its end, so the
+       project's own checks did not run
+     - -0.199 (sign-off, func slow), as R7
+     - -0.59
+     - passes in both modes
+     - 0
+     - 0 (sign-off)
+     - 868,729, as R7
+     - r8_r9_closure.rst
+   * - Q1 to Q6, P4
+     - RTL variants of e5f4f87 (see the record), scripts of de36a09 to
+       2d67de4
+     - floorplan or detailed placement, 2 threads, then sign-off's rtl check
+     - not read
+     -
+     -
+     - not run
+     - not run
+     -
+     - r8_r9_closure.rst
+   * - E2
+     - eco.tcl of 2d67de4 on R7's database 5_6_eco
+     - one post-route repair round, 4 threads, then sign-off's slack,
+       electrical and clocks checks
+     - +0.088 (sign-off, func slow)
+     - 0
+     - +0.036 at fast
+     - 0
+     - 0 (router)
+     -
+     - r8_r9_closure.rst
+   * - R9a
+     - 2d67de4 (RTL of e5f4f87, synthesized with -nofsm)
+     - `make signoff` from an empty folder, 7 threads; stopped at global
+       routing
+     - -3.309 after the tree (flow's estimate)
+     - -46.0
+     - -0.145 after the tree
+     - 44
+     - not run
+     -
+     - r8_r9_closure.rst
+   * - R10
+     - 9fb18e9 on branch exp-nofsm (824dc61 with -nofsm), 4 threads
+     - `make signoff` from an empty folder; stopped at global routing
+     - -3.309 after the tree (flow's estimate)
+     - -46.0
+     - -0.145 after the tree
+     - 58
+     - not run
+     -
+     - r8_r9_closure.rst
+   * - R9
+     - flow of 824dc61 (RTL of e5f4f87), sign-off at daac552, which changes
+       only the pending list
+     - `make signoff` from an empty folder in a clean clone, 7 threads:
+       two repair rounds (the third found nothing to repair), GDS, hand-off
+       views, full sign-off recorded in signoff.csv, the project's checks;
+       `signoff run --release` beside it
+     - +0.0055 (sign-off, func slow)
+     - 0
+     - +0.015 at fast, passes in both modes
+     - 0
+     - 0 (sign-off)
+     - 876,118 with tree, repair and decap
+     - r8_r9_closure.rst
 
-signoff.csv holds the figures that `signoff run --record` wrote for run R7.
+signoff.csv holds the figures that `signoff run --record` wrote for run R9.
 r5_clock_tree.txt is the clock-tree report that flow/scripts/cts.tcl writes
 after the tree is built (placement estimates), copied from R5's build folder;
 r7_clock_tree.txt is flow/scripts/clock_report.tcl on R7's routed layout with
-sign-off's parasitics. r7_peak_em.txt is the report of `make check-em` on R7.
+sign-off's parasitics, and r9_clock_tree.txt the same on R9's final database
+with the parasitics of its last repair round's sign-off timing run (the same
+routing; the final stage adds only fill). r7_peak_em.txt and r9_peak_em.txt
+are the reports of `make check-em` on R7 and R9.
 The layout pictures come from flow/scripts/layout_image.py at the end of the
 GDS stage.
