@@ -485,8 +485,10 @@ Sign-off status
 The block is not signed off. The sign-off of run R9 is open on one item, and
 the project's electromigration check fails; every other check of sign-off
 passes, setup (+0.0055 ns at slow, +0.017 ns on the views as read back) and
-slew among them. Figures that these notes do not give are in the README,
-section Status.
+slew among them. Run R11, the same flow built again at the release commit,
+did not repeat R9's repair rounds and its sign-off fails slew and capacitance
+on buffers of its last round as well (README, section Status). Figures that
+these notes do not give are in the README, section Status.
 
 .. list-table:: Open items at run R9
    :header-rows: 1

@@ -225,6 +225,17 @@ area without the macros (1,128,218 um2).
      - 0 (sign-off)
      - 876,118 with tree, repair and decap
      - r8_r9_closure.rst
+   * - R11
+     - dcee0dd (the release commit; flow of 824dc61)
+     - `make signoff` from an empty folder in a clean clone, 7 threads, three
+       repair rounds, GDS; `signoff run --release` beside its sign-off
+     - +0.019 (sign-off, func slow)
+     - 0
+     - +0.019
+     - 0
+     - 0 (sign-off)
+     - 876,194 with tree, repair and decap
+     - r8_r9_closure.rst
 
 signoff.csv holds the figures that `signoff run --record` wrote for run R9.
 r5_clock_tree.txt is the clock-tree report that flow/scripts/cts.tcl writes

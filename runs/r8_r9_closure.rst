@@ -309,3 +309,40 @@ millimetre of path beyond the straight distance) before the leaves are
 regrouped, moved 117 of 1,418 leaves and gave -1.186 ns after the tree instead
 of -3.309 ns, but core_clk's skew at slow stayed 2.073 ns and the same
 accumulator paths carried six hold delay cells. It was not committed.
+
+Run R11
+-------
+
+R11 is `make signoff` at the release commit dcee0dd in a clean clone and an
+empty folder, 7 threads as R9, with `signoff run --release` started beside its
+sign-off once the GDS was written. Its routed database read as R9's (setup
+-3.594 ns, hold -0.049 ns, 72 electrical misses on sign-off's parasitics
+before the first round), but the rounds diverged from the first on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round start
+     - R9 setup / hold / electrical
+     - R11 setup / hold / electrical
+   * - 2 (after round 1)
+     - +0.006 / -0.118 / 23
+     - +0.025 / -0.116 / 33
+   * - 3 (after round 2)
+     - +0.006 / +0.015 / 0, nothing repaired
+     - -0.014 / +0.024 / 0, repaired
+
+`--release` on R11's final database ended SIGNOFF FAIL with 28 checks passing:
+rtl (as on R9) and electrical: 10 slew pins at slow (worst fanout19562/A
+2.719 ns against 2.507 ns), u_phase.u_ram3.u_macro/A_DOUT[19] at 65.87 fF
+against 64 fF, and in shift 3 capacitance pins (worst fanout21698/X 428.9 fF
+against 300 fF), on buffers of the third round, after which no round checks
+again. Setup passed at +0.018715 ns and hold at +0.019024 ns; DRC 0; 70.93 mW
+over the peak window. R11's own sign-off, `make checks` and read-back were
+still running when this record was written and are not given here.
+
+R8 repeated R7 exactly at 8 threads, so the divergence lies in what the new
+round does; the rounds' own steps (gate delays, mends, repair_design,
+repair_timing, detailed placement, detailed routing) were not compared
+between the two runs. The pending list holds the electrical item with R11's
+figures.

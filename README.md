@@ -38,6 +38,19 @@ held R7's figures), and at commit acfd703, which commits R9's record:
 SIGNOFF FAIL, 29 checks passing (record among them) and only rtl failing, the item that the pending list holds open. This commit differs from acfd703 only in documents and run
 records.
 
+Run R11 is `make signoff` at the release commit itself (dcee0dd), again in a
+clean clone and an empty folder at 7 threads, with `signoff run --release`
+beside its sign-off. It did not repeat R9: the routed database was the same
+(setup -3.594 ns and 72 electrical misses before the first repair round), but
+the repair rounds diverged from the first on, its third round ran where R9's
+found nothing to repair, and the buffers that round added broke the slew and
+capacitance limits with no round after it. `--release` on R11 ends SIGNOFF
+FAIL on rtl and electrical, with 28 checks passing, setup +0.019 ns and hold
++0.019 ns (runs/r8_r9_closure.rst, section Run R11). Why the rounds differ
+between two runs of the same files and thread count was not found (R8 did
+repeat R7 at 8 threads). The pending list now holds the electrical item with
+R11's figures. Release 1.0's figures below are R9's.
+
 ## Targets and results
 
 Figures name their run; runs/index.rst lists the runs and runs/*.rst record
@@ -69,7 +82,13 @@ run) and `make checks`.
 | Scan chains | 8, core chains within 10% | 858 or 859 flops on chains 0 to 6, 645 on chain 7; every chain shifts (check-scan) | R9 |
 | Hand-off views read back | no warning, every net annotated | passes in both modes at every corner (runs/handoff_readback.txt) | R9 |
 
-Open, each with its best figure and cause (signoff/pending holds both):
+Open, each with its best figure and cause (signoff/pending holds the first
+three):
+- Slew and capacitance on R11, the release commit's own run (see above): 10
+  slew pins at slow (worst 2.719 ns against 2.507 ns), one SRAM output at
+  65.87 fF against 64 fF, and in shift up to 428.9 fF against 300 fF on
+  buffers of the last repair round. R9 passed them with the same files. The
+  last repair round is not followed by a check that mends what it adds.
 - The rtl check (RTL against the final netlist) fails on register pairing:
   63 registers of the RTL and 31 of the netlist stand unpaired, the recoded
   state registers and the residual pass's segment registers among them, and
