@@ -115,7 +115,7 @@ HANDOFF_DIR ?= build/handoff
 .PHONY: cts route eco final gds handoff
 cts: $(FLOW_BUILD)/5_1_cts.odb
 route: $(FLOW_BUILD)/5_3_route.odb
-eco: $(FLOW_BUILD)/5_6_eco.odb
+eco: $(FLOW_BUILD)/5_8_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 handoff: $(HANDOFF_DIR)/stamp
@@ -178,9 +178,25 @@ $(FLOW_BUILD)/stamps/eco3: $(FLOW_BUILD)/5_5_eco.odb FORCE
 $(FLOW_BUILD)/5_6_eco.odb: $(FLOW_BUILD)/stamps/eco3
 	$(call run_eco,5_5_eco,5_6_eco)
 
+# two more rounds, each of which repairs only what sign-off's parasitics still show, and only mends
+# slew and capacitance where timing is met; on run R11 the third round repaired a setup miss of 14 ps
+# and its buffers broke both electrical limits with no round after it; a round with nothing to repair
+# costs the timing run alone
+$(FLOW_BUILD)/stamps/eco4: $(FLOW_BUILD)/5_6_eco.odb FORCE
+	$(call hash_stamp,$@,$(FLOW_BUILD)/5_6_eco.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/eco.tcl)
+
+$(FLOW_BUILD)/5_7_eco.odb: $(FLOW_BUILD)/stamps/eco4
+	$(call run_eco,5_6_eco,5_7_eco)
+
+$(FLOW_BUILD)/stamps/eco5: $(FLOW_BUILD)/5_7_eco.odb FORCE
+	$(call hash_stamp,$@,$(FLOW_BUILD)/5_7_eco.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/eco.tcl)
+
+$(FLOW_BUILD)/5_8_eco.odb: $(FLOW_BUILD)/stamps/eco5
+	$(call run_eco,5_7_eco,5_8_eco)
+
 # fill, final database, netlist and parasitics
-$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/5_6_eco.odb FORCE
-	$(call hash_stamp,$@,$(FLOW_BUILD)/5_6_eco.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/finish.tcl)
+$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/5_8_eco.odb FORCE
+	$(call hash_stamp,$@,$(FLOW_BUILD)/5_8_eco.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/finish.tcl)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/stamps/final
 	$(call run_openroad,$(FLOW_SCRIPTS)/finish.tcl,6_final)

@@ -153,52 +153,88 @@ proc electrical_misses {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
-lassign [slack_summary] setup total hold shift_hold
-set misses [electrical_misses]
-puts "routed: wns $setup tns $total hold $hold shift hold $shift_hold electrical $misses"
+# misses in both modes: the functional count with scan_en free, then the shift constraints', under
+# which sign-off judges the scan-enable tree
+proc electrical_misses_both {} {
+  global func_sdc
+  set count [electrical_misses]
+  read_sdc constraints/shift.sdc
+  incr count [electrical_misses]
+  read_sdc $func_sdc
+  unset_input_delay [get_ports scan_en]
+  free_scan_enable
+  return $count
+}
 
-if {$setup < 0.0 || $hold < 0.0 || $shift_hold < 0.0 || $misses > 0} {
+# the mend in both modes, functional with scan_en held at 0 as sign-off holds it, then shift
+proc mend_electrical_both {} {
+  global func_sdc
+  set_case_analysis 0 [get_ports scan_en]
+  mend_electrical
+  free_scan_enable
+  read_sdc constraints/shift.sdc
+  mend_electrical
+  read_sdc $func_sdc
+  unset_input_delay [get_ports scan_en]
+  free_scan_enable
+}
+
+lassign [slack_summary] setup total hold shift_hold
+set misses [electrical_misses_both]
+puts "routed: wns $setup tns $total hold $hold shift hold $shift_hold electrical $misses"
+set timing_met [expr {$setup >= 0.0 && $hold >= 0.0 && $shift_hold >= 0.0}]
+
+if {!$timing_met || $misses > 0} {
   # what each instance was and where it stood
   set before_insts {}
   foreach inst [$block getInsts] {
     dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
-
-  # functional repair with scan_en held at 0 as sign-off holds it, since a free scan_en read up to
-  # 27 ns of negative slack at the scan-enable pins on the extracted parasitics; shift hold after that
   global_route -start_incremental
-  # wide margins, since the repaired nets are read with wire-load estimates until they are routed
-  # again, and run R3 came out with 18 capacitance pins over after margins of 10%
-  set_case_analysis 0 [get_ports scan_en]
-  delay_clock_gates 0.12 0.2 0.3
-  # first while every net still has sign-off's parasitics: on a test round from run R7's last
-  # database, repair_design rebuffered the net over its capacitance limit with a one-drive buffer
-  # again, since it reads the nets that it builds with wire-load models
-  mend_electrical
-  repair_design -slew_margin 30 -cap_margin 30
-  # setup to 0.15 ns, since routing the repaired nets again took 0.1 ns from each round of run R5
-  repair_timing -setup -setup_margin 0.15 -hold -hold_margin 0.03 -repair_tns 100 -skip_last_gasp -max_passes 5
-  free_scan_enable
-  read_sdc constraints/shift.sdc
-  repair_timing -hold -hold_margin 0.03 -skip_last_gasp
-  read_sdc $func_sdc
-  set_case_analysis 0 [get_ports scan_en]
-  mend_macro_hold ""
 
-  # the delay cells drive the macro pins slowly, and broke their 0.595 ns transition limit on run R3
-  repair_design -slew_margin 30 -cap_margin 30
-  # repair_design reads the nets it changes with wire-load models here (EST-0027) and left run R7 with
-  # 11 pins over their limits on sign-off's parasitics, so what is still seen over is mended again
-  mend_electrical
-  free_scan_enable
+  if {$timing_met} {
+    # timing met and only slew or capacitance over: the mend alone, so that a round which only has
+    # buffers of the round before to mend adds no repair of its own; on run R11 the third round's
+    # buffers broke both limits and no round came after it
+    puts "round: electrical mend only"
+    mend_electrical_both
+  } else {
+    puts "round: repair"
+    # functional repair with scan_en held at 0 as sign-off holds it, since a free scan_en read up to
+    # 27 ns of negative slack at the scan-enable pins on the extracted parasitics; shift hold after that
+    # wide margins, since the repaired nets are read with wire-load estimates until they are routed
+    # again, and run R3 came out with 18 capacitance pins over after margins of 10%
+    set_case_analysis 0 [get_ports scan_en]
+    delay_clock_gates 0.12 0.2 0.3
+    # first while every net still has sign-off's parasitics: on a test round from run R7's last
+    # database, repair_design rebuffered the net over its capacitance limit with a one-drive buffer
+    # again, since it reads the nets that it builds with wire-load models
+    mend_electrical
+    repair_design -slew_margin 30 -cap_margin 30
+    # setup to 0.15 ns, since routing the repaired nets again took 0.1 ns from each round of run R5
+    repair_timing -setup -setup_margin 0.15 -hold -hold_margin 0.03 -repair_tns 100 -skip_last_gasp -max_passes 5
+    free_scan_enable
+    read_sdc constraints/shift.sdc
+    repair_timing -hold -hold_margin 0.03 -skip_last_gasp
+    read_sdc $func_sdc
+    set_case_analysis 0 [get_ports scan_en]
+    mend_macro_hold ""
 
-  # the scan-enable tree is constant in func, so it is repaired under the shift constraints, where
-  # run R5 had two of its buffers over 300 fF
-  read_sdc constraints/shift.sdc
-  repair_design -slew_margin 30 -cap_margin 30
-  read_sdc $func_sdc
-  unset_input_delay [get_ports scan_en]
-  free_scan_enable
+    # the delay cells drive the macro pins slowly, and broke their 0.595 ns transition limit on run R3
+    repair_design -slew_margin 30 -cap_margin 30
+    # repair_design reads the nets it changes with wire-load models here (EST-0027) and left run R7 with
+    # 11 pins over their limits on sign-off's parasitics, so what is still seen over is mended again
+    mend_electrical
+    free_scan_enable
+
+    # the scan-enable tree is constant in func, so it is repaired under the shift constraints, where
+    # run R5 had two of its buffers over 300 fF
+    read_sdc constraints/shift.sdc
+    repair_design -slew_margin 30 -cap_margin 30
+    read_sdc $func_sdc
+    unset_input_delay [get_ports scan_en]
+    free_scan_enable
+  }
 
   # only new and resized cells move, so that the rest keeps its wires
   set locked {}
@@ -242,5 +278,7 @@ if {$setup < 0.0 || $hold < 0.0 || $shift_hold < 0.0 || $misses > 0} {
   }
   global_connect
   puts "router violations [drt::detailed_route_num_drvs]"
+} else {
+  puts "round: nothing to repair"
 }
 finish_stage $flow_build/$eco_output.odb

@@ -1,6 +1,6 @@
 source flow/scripts/flow_setup.tcl
 set ::clock_tree_built 1
-open_stage $flow_build/5_6_eco.odb
+open_stage $flow_build/5_8_eco.odb
 
 # a net named like an instance reads in spef as that instance's pin, so it takes a suffix
 set block [ord::get_db_block]
