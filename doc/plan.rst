@@ -463,6 +463,18 @@ cycles ahead of its first sample. Every result is unchanged to the bit and no
 latency at the ports changes. Its synthesis gives 602,232 um2 of standard
 cells, a starting utilization of 56.32% inside this outline.
 
+A synthesis attribute followed, with no change of behaviour. Synthesis
+recodes three state machines (the spectrum unit's, the host decoder's and the
+packetizer's source), and on the changed RTL sign-off's RTL-to-netlist check
+could no longer pair the recoded netlist's registers with the RTL's (runs R7
+to R9: 1,769 registers then differing). On the synthesized netlists of this
+RTL, read as a database, the check fails with all three recoded (probe F0) or
+with only the spectrum unit's kept (F1), and passes with the host decoder's
+kept (F2) or the packetizer's (F3). The host decoder's state register
+therefore carries fsm_encoding = "none" and keeps its three-bit encoding,
+which also gives fewer registers than the one-hot recoding (F2: 45,362 cells
+against 45,947 for F3).
+
 .. list-table:: Outline at RTL freeze
    :header-rows: 1
 

@@ -36,6 +36,10 @@ module rla_host_decoder (
     SKIP
   } state_t;
 
+  // the state register keeps this encoding in synthesis: with all three of the block's state
+  // machines recoded, the RTL-to-netlist check could not pair the registers of the recoded netlist
+  // (Cleobury-RLA design plan, section RTL freeze)
+  (* fsm_encoding = "none" *)
   state_t      state_q;
   state_t      state_next;
   logic [2:0]  addr_q;
