@@ -432,9 +432,18 @@ estimate_parasitics -placement
 # a stack of six cuts carries about two clock buffers within 70% of its current limit at 1.25 times
 # the peak power; widening every stack next to a clock cell, or doubling the cuts, left global routing
 # with overflow at the mouths of the vertical channel
+# stacks in a channel between two macros (a macro within 100 um on each side, at the stack's height
+# give or take 50 um) keep their cuts: on run R13's first try, with the tree's root and branches in the
+# vertical channel, widening every stack there beside a clock cell left its GCells with no horizontal
+# capacity and global routing with 339 overflows
 proc widen_clock_stacks {columns} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set reach [expr {round(30.0 * $dbu)}]
+  set macros {}
+  foreach inst [sram_instances] {
+    set box [$inst getBBox]
+    lappend macros [list [$box xMin] [expr {[$box yMin] - 50 * $dbu}] [$box xMax] [expr {[$box yMax] + 50 * $dbu}]]
+  }
   set rails {}
   foreach inst [clock_cells] {
     set box [$inst getBBox]
@@ -443,6 +452,7 @@ proc widen_clock_stacks {columns} {
     dict lappend rails [$box yMax] $x
   }
   set chosen {}
+  set kept 0
   foreach stack [rail_stacks] {
     lassign $stack net_name x y
     if {![dict exists $rails $y]} continue
@@ -452,11 +462,22 @@ proc widen_clock_stacks {columns} {
         incr near
       }
     }
-    if {$near >= 2} {
+    if {$near < 2} continue
+    set west 0
+    set east 0
+    foreach box $macros {
+      lassign $box x0 y0 x1 y1
+      if {$y < $y0 || $y > $y1} continue
+      if {$x >= $x1 && $x - $x1 <= 100 * $dbu} { set west 1 }
+      if {$x <= $x0 && $x0 - $x <= 100 * $dbu} { set east 1 }
+    }
+    if {$west && $east} {
+      incr kept
+    } else {
       lappend chosen $stack
     }
   }
-  puts "rail via stacks beside clock cells widened to $columns cuts: [llength $chosen], [widen_rail_stacks $chosen $columns] arrays"
+  puts "rail via stacks beside clock cells widened to $columns cuts: [llength $chosen], [widen_rail_stacks $chosen $columns] arrays; in channels between macros, kept: $kept"
 }
 
 # each macro clock pin joins the tree net that leads its read registers by about 0.75 ns, through two
