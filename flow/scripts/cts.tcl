@@ -439,11 +439,6 @@ estimate_parasitics -placement
 proc widen_clock_stacks {columns} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set reach [expr {round(30.0 * $dbu)}]
-  set macros {}
-  foreach inst [sram_instances] {
-    set box [$inst getBBox]
-    lappend macros [list [$box xMin] [expr {[$box yMin] - 50 * $dbu}] [$box xMax] [expr {[$box yMax] + 50 * $dbu}]]
-  }
   set rails {}
   foreach inst [clock_cells] {
     set box [$inst getBBox]
@@ -463,15 +458,7 @@ proc widen_clock_stacks {columns} {
       }
     }
     if {$near < 2} continue
-    set west 0
-    set east 0
-    foreach box $macros {
-      lassign $box x0 y0 x1 y1
-      if {$y < $y0 || $y > $y1} continue
-      if {$x >= $x1 && $x - $x1 <= 100 * $dbu} { set west 1 }
-      if {$x <= $x0 && $x0 - $x <= 100 * $dbu} { set east 1 }
-    }
-    if {$west && $east} {
+    if {[between_macros $x $y]} {
       incr kept
     } else {
       lappend chosen $stack

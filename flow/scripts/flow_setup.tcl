@@ -327,6 +327,28 @@ proc rail_stacks {{cuts {6}}} {
   return $found
 }
 
+# a point (in database units) in a channel between two macros: a macro within 100 um on each side,
+# at the point's height give or take 50 um
+proc between_macros {x y} {
+  if {![info exists ::macro_boxes]} {
+    set ::macro_boxes {}
+    foreach inst [sram_instances] {
+      set box [$inst getBBox]
+      lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set west 0
+  set east 0
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$y < $y0 - 50 * $dbu || $y > $y1 + 50 * $dbu} continue
+    if {$x >= $x1 && $x - $x1 <= 100 * $dbu} { set west 1 }
+    if {$x <= $x0 && $x0 - $x <= 100 * $dbu} { set east 1 }
+  }
+  return [expr {$west && $east}]
+}
+
 # the rail via stacks that carry the most current in the flow's own grid analysis of the placed
 # layout, with a nominal activity, get the given number of cuts; the estimate ranks stacks, it does
 # not judge them: on run R7's tree, sign-off's 80 hottest vss stacks ranked within the estimate's
@@ -354,6 +376,7 @@ proc widen_hot_stacks {count columns channel_columns} {
   estimate_parasitics -placement
   set chosen {}
   set chosen_channel {}
+  set kept 0
   foreach net_name {VDD VSS} {
     set file $flow_build/reports/5_1_cts_${net_name}_currents.csv
     analyze_power_grid -net $net_name -corner slow -enable_em -em_outfile $file
@@ -389,7 +412,11 @@ proc widen_hot_stacks {count columns channel_columns} {
           set in_channel 1
         }
       }
-      if {$in_channel} {
+      if {[between_macros $x $y]} {
+        # the vertical channel keeps its stacks as they are: on run R13's first tries its mouths
+        # overflowed global routing with the channel's stacks widened
+        incr kept
+      } elseif {$in_channel} {
         lappend chosen_channel $stack
       } else {
         lappend chosen $stack
@@ -400,4 +427,5 @@ proc widen_hot_stacks {count columns channel_columns} {
   }
   puts "rail via stacks hottest in the estimate widened to $columns cuts: [llength $chosen], [widen_rail_stacks $chosen $columns] arrays"
   puts "rail via stacks hottest in the estimate within 50 um of a macro widened to $channel_columns cuts: [llength $chosen_channel], [widen_rail_stacks $chosen_channel $channel_columns] arrays"
+  puts "rail via stacks hottest in the estimate in channels between macros, kept: $kept"
 }
