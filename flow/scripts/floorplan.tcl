@@ -112,6 +112,26 @@ foreach inst [sram_instances] {
     [expr {min([$box xMax] + $reach, [$core xMax])}] [expr {min([$box yMax] + $reach, [$core yMax])}]
 }
 
+# a soft blockage keeps global placement out of each channel between two macros of a strip (a gap
+# under 200 um), so that its routing serves the traffic between the logic bands: on run R13's first
+# tries global routing overflowed at the mouths of the vertical channel, which placement had half filled
+set channels 0
+foreach west [sram_instances] {
+  set a [$west getBBox]
+  foreach east [sram_instances] {
+    set b [$east getBBox]
+    set gap [expr {[$b xMin] - [$a xMax]}]
+    if {$gap <= 2 * $halo * $dbu || $gap > 200 * $dbu} continue
+    set y0 [expr {max([$a yMin], [$b yMin])}]
+    set y1 [expr {min([$a yMax], [$b yMax])}]
+    if {$y1 <= $y0} continue
+    set blockage [odb::dbBlockage_create $block [expr {[$a xMax] + round($halo * $dbu)}] $y0 [expr {[$b xMin] - round($halo * $dbu)}] $y1]
+    $blockage setSoft
+    incr channels
+  }
+}
+puts "soft blockages over channels between macros: $channels"
+
 # tie cells spread before the pins
 set tie_low [get_lib_pins */sg13g2_tielo/L_LO]
 set tie_high [get_lib_pins */sg13g2_tiehi/L_HI]
