@@ -29,12 +29,14 @@ early: $(FLOW_BUILD)/4_1_global_place.odb
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # the whole design from a clean checkout, the sign-off run and the project's own checks
+# every project check runs even when another fails (-k): on run R14 the failing check-em kept
+# check-tm2 from running, and it was run by hand
 SIGNOFF_OUT ?= build/signoff/cleobury_rla
 
 signoff: gds handoff
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -D flow=$(FLOW_BUILD) -j $(THREADS) --record --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) checks EM_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k checks EM_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
 	$(MAKE) handoff-readback || status=1; \
 	exit $$status
 

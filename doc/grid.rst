@@ -114,9 +114,11 @@ they are placed, then runs the flow's grid analysis (analyze_power_grid at the
 slow corner, a nominal activity of 0.2, placement parasitics) and widens the
 150 stacks of each net that carry the most current in it, to 12 cuts, or to 9
 within 50 um of a macro. The estimate ranks stacks and does not judge them.
-Twelve cuts at every stack near a clock cell, or at hot stacks in the vertical
-channel, left global routing with overflow in the channel, hence the nine
-there.
+Stacks in a channel between two macros (a macro within 100 um on each side)
+keep the grid's six cuts in both widenings: twelve cuts at every stack near a
+clock cell, or nine at the hot stacks and clock stacks in the vertical
+channel, left global routing with overflow at the channel's mouths (runs R9a,
+R10 and R13's first tries).
 
 Feed points
 -----------

@@ -297,7 +297,7 @@ from their pins to the flops, bypassing the synchronizers, so the chip must
 hold core_rst_n and host_rst_n high during shift and capture. The SRAMs are
 not covered by scan, and their BIST ports are tied off inside the block.
 
-.. list-table:: Scan chains (run R9, as stitched; R7 alike)
+.. list-table:: Scan chains (run R14, as stitched)
    :header-rows: 1
 
    * - Chain
@@ -309,7 +309,7 @@ not covered by scan, and their BIST ports are tied off inside the block.
      - scan_in[0]
      - scan_out[0]
      - core_clk
-     - 858
+     - 857
    * - 1
      - scan_in[1]
      - scan_out[1]
@@ -319,7 +319,7 @@ not covered by scan, and their BIST ports are tied off inside the block.
      - scan_in[2]
      - scan_out[2]
      - core_clk
-     - 859
+     - 858
    * - 3
      - scan_in[3]
      - scan_out[3]
@@ -329,7 +329,7 @@ not covered by scan, and their BIST ports are tied off inside the block.
      - scan_in[4]
      - scan_out[4]
      - core_clk
-     - 859
+     - 858
    * - 5
      - scan_in[5]
      - scan_out[5]
@@ -339,14 +339,14 @@ not covered by scan, and their BIST ports are tied off inside the block.
      - scan_in[6]
      - scan_out[6]
      - core_clk
-     - 859
+     - 858
    * - 7
      - scan_in[7]
      - scan_out[7]
      - host_clk
      - 645
 
-A full load therefore takes 859 test clock cycles.
+A full load therefore takes 858 test clock cycles.
 
 Power
 -----

@@ -530,7 +530,13 @@ Across the core the phase and transform group (833.28 um) and the residual-sum
 and spectrum group (784.48 um) leave about 587 um. The west column, the
 vertical channel between the two groups and the east column share it in the
 proportion 280 to 90 to 210, which gives about 283, 91 and 212 um. Every macro
-keeps a halo of 10 um free of standard-cell rows.
+keeps a halo of 10 um free of standard-cell rows. A soft placement blockage
+covers each channel between two macros of one strip (the vertical channel,
+beside both macro rows of the middle strip and in the north row), so that
+global placement leaves the channel's routing to the traffic between the
+bands; the clock-tree and repair stages may still place their cells there.
+With the channel half filled by placement, global routing overflowed at its
+mouths on run R13's first tries (runs/r12_r13_closure.rst).
 
 The west column holds the front end and the ramp detector beside the sample
 and marker pins. Band 1 holds the phase buffer control, the segment fitter and

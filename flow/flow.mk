@@ -44,6 +44,11 @@ $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/stamps/synth
 	  NUM_CORES=$(FLOW_THREADS) synth > $(FLOW_BUILD)/logs/1_synth.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/1_synth.log; exit 1; }
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 
+# probe: the synthesized netlist as a database for sign-off's rtl check (not a stage of the flow)
+.PHONY: synth-netlist-db
+synth-netlist-db: $(FLOW_BUILD)/1_synth.v
+	$(call run_openroad,$(FLOW_SCRIPTS)/synth_database.tcl,1_synth_netlist)
+
 # floorplan, scan replacement and pins
 $(FLOW_BUILD)/stamps/floorplan: $(FLOW_BUILD)/1_synth.v FORCE
 	$(call hash_stamp,$@,$(FLOW_BUILD)/1_synth.v $(FLOW_COMMON) $(FLOW_SCRIPTS)/floorplan.tcl)

@@ -236,14 +236,115 @@ area without the macros (1,128,218 um2).
      - 0 (sign-off)
      - 876,194 with tree, repair and decap
      - r8_r9_closure.rst
+   * - E3
+     - eco.tcl of 9aeceb0 on R11's database 5_6_eco
+     - one post-route round (electrical mend only), 4 threads, then sign-off's
+       slack and electrical checks
+     - +0.0646 (sign-off, func slow)
+     - 0
+     - +0.032
+     - 0
+     - 0 (router)
+     -
+     - r12_r13_closure.rst
+   * - F0 to F3
+     - synthesis of 9aeceb0's RTL, with one state machine's encoding kept in
+       F1 to F3
+     - synthesis, the netlist read into a database, sign-off's rtl check
+       (3 threads)
+     - not read
+     -
+     -
+     - not run
+     - not run
+     -
+     - r12_r13_closure.rst
+   * - R13a
+     - 01b9824 (host decoder's encoding kept)
+     - `make gds handoff` from an empty folder, 7 threads; stopped at global
+       routing
+     - -0.137 after the tree (flow's estimate)
+     - -0.73
+     - -0.033 after the tree
+     - 339
+     - not run
+     -
+     - r12_r13_closure.rst
+   * - R13b
+     - 33242d5, R13a's folder from the tree stage on
+     - 7 threads; stopped at global routing
+     - -0.137 after the tree (flow's estimate)
+     - -0.73
+     - -0.033 after the tree
+     - 148
+     - not run
+     -
+     - r12_r13_closure.rst
+   * - R13c
+     - 274f6b0, R13a's folder from the floorplan on
+     - 4 threads; stopped at global routing
+     - -0.137 after the tree (flow's estimate)
+     - -0.73
+     - -0.033 after the tree
+     - 129
+     - not run
+     -
+     - r12_r13_closure.rst
+   * - R12
+     - 9aeceb0 (release 1.0's RTL and synthesis, the new rounds)
+     - `make gds handoff` from an empty folder in a clean clone, 7 threads;
+       stopped in its fourth repair round
+     - -0.058 at the start of round 4 (sign-off, func slow)
+     - -0.06
+     - +0.017
+     - 0
+     - 0 (router)
+     -
+     - r12_r13_closure.rst
+   * - E4, E5
+     - eco.tcl of branch eco-incremental (700efbf) on R12's database 5_6_eco
+     - one post-route round each, 4 and 3 threads, then sign-off's slack and
+       electrical checks; E5 routes only the touched nets again
+     - -0.0054 (E4), +0.0136 (E5)
+     - -0.005 (E4), 0 (E5)
+     - +0.024 (E4), +0.030 (E5)
+     - 0
+     - 0 (router)
+     -
+     - r12_r13_closure.rst
+   * - R13
+     - d5dee74 (host decoder's encoding kept, channel blockages)
+     - `make gds handoff` then `make signoff` from an empty folder in a clean
+       clone, flow at 4 threads, sign-off at 6
+     - +0.0498 (the fifth round's reading of sign-off's parasitics)
+     - 0
+     - +0.024
+     - 0
+     - 0 (sign-off)
+     - not read
+     - r12_r13_closure.rst
+   * - R14
+     - d5dee74, as R13
+     - `make gds handoff` then `make signoff` from an empty folder in a clean
+       clone, flow at 4 threads, sign-off at 8 (SIGNOFF PASS), recorded
+       in signoff.csv
+     - +0.0588 (sign-off, func slow)
+     - 0
+     - +0.0246 at fast, passes in both modes
+     - 0
+     - 0 (sign-off)
+     - 873,902 with tree, repair and decap
+     - r12_r13_closure.rst
 
-signoff.csv holds the figures that `signoff run --record` wrote for run R9.
+signoff.csv holds the figures that `signoff run --record` wrote for run R14.
 r5_clock_tree.txt is the clock-tree report that flow/scripts/cts.tcl writes
 after the tree is built (placement estimates), copied from R5's build folder;
 r7_clock_tree.txt is flow/scripts/clock_report.tcl on R7's routed layout with
 sign-off's parasitics, and r9_clock_tree.txt the same on R9's final database
 with the parasitics of its last repair round's sign-off timing run (the same
-routing; the final stage adds only fill). r7_peak_em.txt and r9_peak_em.txt
-are the reports of `make check-em` on R7 and R9.
+routing; the final stage adds only fill). r14_clock_tree.txt is the same
+script on R14's final database with the parasitics of R14's own sign-off run,
+at slow and at fast. r7_peak_em.txt, r9_peak_em.txt and r14_peak_em.txt are
+the reports of `make check-em` on R7, R9 and R14.
 The layout pictures come from flow/scripts/layout_image.py at the end of the
 GDS stage.
