@@ -8,8 +8,8 @@ die (2,273.36 x 1,420.85 um, core from (20.16, 22.68) to (2,253.12,
 no shape of the block and is left to the chip, whose TopMetal2 straps land on
 the feed pins. The grid is built by flow/scripts/pdn.tcl and, for the local
 reinforcement after the clock tree, by flow/scripts/cts.tcl. The tables give it
-as built in the layout of run R9, with coordinates in um from the die's
-south-west corner.
+as built in the layout of run R14 (the crossing counts are R9's, not read
+again on R14), with coordinates in um from the die's south-west corner.
 
 Layers
 ------
@@ -180,52 +180,53 @@ Static IR drop must stay at or below 2% per net, and every strap and via below
 70% of the technology LEF's DCCURRENTDENSITY, both at 1.25 times the
 peak-workload power. Cut layers are read per um2 of cut area. The power is
 taken over the peak window of the Cleobury-RLA design plan (section Power
-grid): 70.95 mW at the typical corner on run R9, 59.1 mA per net. A share is
+grid): 72.27 mW at the typical corner on run R14, 60.2 mA per net. A share is
 the fraction of the 70% limit that is used, so a share above 100% fails.
 
-.. list-table:: Drop and worst item of each layer, run R9 at the peak window
+.. list-table:: Drop and worst item of each layer, run R14 at the peak window
    :header-rows: 1
 
    * - Figure
      - VDD
      - VSS
    * - drop at the workload power
-     - 0.45% (5.37 mV)
-     - 0.67% (8.07 mV)
+     - 0.42% (4.99 mV)
+     - 0.67% (8.09 mV)
    * - drop at 1.25 times it, limit 2%
-     - 0.56%
+     - 0.52%
      - 0.84%
    * - worst node
-     - clock_repeater19612 at (1,230.20, 752.67)
-     - scan_out_buffer_6 at (29.94, 1,231.97)
+     - delaybuf_90_core_clk at (1,164.44, 706.41)
+     - hold21416 at (195.08, 854.49)
    * - Metal1 rail
-     - 53% at (1,256.2, 464.9)
-     - 89% at (321.3, 1,156.7)
+     - 43% at (1,264.6, 230.6)
+     - 68% at (327.3, 1,186.9)
    * - Via1 to Via4 rail stack
-     - 112.2% at (1,205.16, 752.22), 9 cuts a level
-     - 153.8% at (815.16, 22.68), 6 cuts a level
+     - 109.7% at (1,205.16, 910.98), 6 cuts a level
+     - 151.5% at (815.16, 22.68), 6 cuts a level
    * - Metal5 strap, over an SRAM
-     - 42%
+     - 43%
      - 45%
    * - TopVia1 array of 25 cuts, over an SRAM
-     - 75.5% at (365.16, 1,380.26)
-     - 107.0% at (395.16, 1,390.26)
+     - 76.6% at (365.16, 1,380.26)
+     - 107.4% at (395.16, 1,390.26)
    * - TopMetal1 strap
      - 20%
      - 26%
    * - largest feed pin current, at 1.25 times the power
      - 18.2 mA (north, 1/6)
-     - 26.8 mA (north, 1/6)
+     - 27.0 mA (north, 1/6)
 
 The drop meets its limit with more than half to spare. Electromigration does
-not: on R9, 1 VDD and 36 VSS rail stacks are over their share (R7: 3 and 76).
+not (run R14's figures; on R9, 1 VDD and 36 VSS rail stacks were over their
+share, and R7 had 3 and 76; the count was not read on R14).
 The worst VSS stacks stand on the straps at x = 815.16 and 755.16 near the
 south edge, beside the south VSS feed at a third of the width: the strap at
 755.16 is now joined to the north collector, but at the south its nearest
 collector end belongs to VDD, so the current of the cells round the south feed
 reaches it through the rails and the stacks of the joined strap at 815.16.
-The VDD one is a 9-cut stack in the vertical channel, where twelve cuts
-overflowed global routing. The north-west VSS feed pin carries 36% of its net's
+The VDD one is a 6-cut stack in the vertical channel, where wider stacks
+overflowed global routing (R9 had 112.2% there at nine cuts). The north-west VSS feed pin carries 36% of its net's
 current, because the six VSS straps west of it lie under no collector of their
 net, and the TopVia1 array under it, which takes 4.6 mA into the straps of
 u_phase.u_ram0, is over its share. Figures over an SRAM rest on the macros'
@@ -234,4 +235,4 @@ corner and reaches the grid at the Metal4 pins of their LEF abstracts, so the
 Via4 arrays and the straps over a macro are estimates and the drop inside a
 macro is not seen. The grid variants that led to this grid are recorded in
 runs/, in the power grid variants record and the closure records of runs R6
-and R7 and of runs R8 and R9.
+and R7, of runs R8 and R9 and of runs R12 and R13.

@@ -9,12 +9,13 @@ the host clock. Its behaviour at the ports is specified in the Cleobury-RLA
 interface specification, and its implementation in the Cleobury-RLA design
 plan.
 
-Figures name the run that produced them. Run R9 is `make signoff` from an
-empty folder with the flow of commit 824dc61 on the RTL of commit e5f4f87, and
-is the database of release 1.0; run R7 (commit d0c350e) is the run before it,
-with the same RTL, synthesis and placement, and differs in the grid's local
-reinforcement and the post-route repair. Figures still named R7 below were not
-read again on R9. The power over the whole sustained run is that of run R5,
+Figures name the run that produced them. Run R14 is `make signoff` from an
+empty folder at commit d5dee74 and is the database of release 1.0. Its RTL is
+that of commit e5f4f87 with the host decoder's state encoding kept in
+synthesis; its floorplan keeps the channels between macros free of logic.
+Run R9 (flow of commit 824dc61) and run R7 (commit d0c350e) are earlier runs
+of the same RTL with the decoder recoded. Figures still named R7 or R9 below
+were not read again on R14. The power over the whole sustained run is that of run R5,
 since the later sign-offs judge the peak window only.
 
 Outline and layers
@@ -178,12 +179,12 @@ hand-off netlist with each corner's SPEF and the constraints' 5% derates. The
 SRAM clock pins are clocked 0.5 to 1.0 ns ahead of their read registers on
 purpose, and the clock gates ahead of the registers behind them, which widens
 the spread of core_clk. The shift mode differs from the functional one only in
-its period and case analysis, and in run R9 it gave the same figures at every
+its period and case analysis, and in run R14 it gave the same figures at every
 corner.
 The hand-off Liberty carries its own insertion delay of each clock as
 min_clock_tree_path and max_clock_tree_path.
 
-.. list-table:: Clock insertion delay and skew, func and shift (run R9)
+.. list-table:: Clock insertion delay and skew, func and shift (run R14)
    :header-rows: 1
 
    * - Clock
@@ -193,43 +194,44 @@ min_clock_tree_path and max_clock_tree_path.
      - Hold skew
    * - core_clk
      - slow
-     - 2.115 to 4.207 ns
-     - 1.931 ns
-     - -1.746 ns
+     - 2.322 to 4.775 ns
+     - 2.210 ns
+     - -1.836 ns
    * - core_clk
      - typical
-     - 1.307 to 2.606 ns
-     - 1.286 ns
-     - -1.097 ns
+     - 1.437 to 2.959 ns
+     - 1.453 ns
+     - -1.150 ns
    * - core_clk
      - fast
-     - 0.863 to 1.745 ns
-     - 0.927 ns
-     - -0.736 ns
+     - 0.954 to 1.957 ns
+     - 1.024 ns
+     - -0.768 ns
    * - host_clk
      - slow
-     - 1.019 to 1.383 ns
-     - 0.949 ns
-     - 0.436 ns
+     - 0.976 to 1.206 ns
+     - 0.933 ns
+     - 0.429 ns
    * - host_clk
      - typical
-     - 0.628 to 0.871 ns
-     - 0.700 ns
-     - -0.281 ns
+     - 0.605 to 0.752 ns
+     - 0.693 ns
+     - 0.247 ns
    * - host_clk
      - fast
-     - 0.407 to 0.579 ns
-     - 0.561 ns
-     - -0.210 ns
+     - 0.397 to 0.489 ns
+     - 0.559 ns
+     - 0.146 ns
 
 The skew columns are OpenSTA's report_clock_skew, the worst difference in
 clock arrival between the launching and capturing clock pins of a timed path,
-uncertainty and reconvergence included. In run R9 at slow the worst setup
-pair of core_clk is a register and a clock gate of the segment solver, and its
-worst hold pair two registers of the solver, the capturing one behind a gate
-whose clock the post-route repair delays on purpose (useful skew, the
-Cleobury-RLA closure record of runs R8 and R9). The block's own hold slack is
-+0.015 ns at fast on the views as read back.
+uncertainty and reconvergence included. In run R14 at slow the worst setup
+pair of core_clk is a fitter register (u_fitter.p_value_q[16]) and the clock
+pin of the phase SRAM u_phase.u_ram3, which is clocked ahead of its read
+registers on purpose, and its worst hold pair a read register of the spectrum
+power SRAM and an averager output register. The block's own hold slack is
++0.023 ns at fast on the views as read back, and its setup slack +0.082 ns at
+slow.
 
 Resets
 ------
@@ -359,7 +361,7 @@ die edge 18.25 um (north) or 18.68 um (south) into the block, VDD to the west
 and VSS to the east, 6 um apart. The Cleobury-RLA power grid description gives
 the collectors and straps behind the pins.
 
-.. list-table:: Feed points, x from the west die edge (runs R5, R7 and R9 alike)
+.. list-table:: Feed points, x from the west die edge (runs R5, R7, R9 and R14 alike)
    :header-rows: 1
 
    * - Feed point
@@ -414,15 +416,15 @@ grid up to the feed points adds to it, so the chip's IR budget must leave that
      - 24.62 mW
      - 53.3 mA
    * - peak window of the sustained run
-     - R9
-     - 70.95 mW
-     - 27.90 mW
-     - 59.1 mA, 73.9 mA at 1.25 times
+     - R14
+     - 72.27 mW
+     - 27.91 mW
+     - 60.2 mA, 75.3 mA at 1.25 times
 
 The peak window is defined in the Cleobury-RLA design plan, section Power
 grid. The SRAM share comes from the kit's Liberty models and is an estimate.
-Run R9 gives a static drop of 0.45% on VDD and 0.67% on VSS at the peak-window
-power, 0.56% and 0.84% at 1.25 times it.
+Run R14 gives a static drop of 0.42% on VDD and 0.67% on VSS at the peak-window
+power, 0.52% and 0.84% at 1.25 times it.
 
 Hand-off views
 --------------
@@ -482,26 +484,20 @@ runs/handoff_readback.txt.
 Sign-off status
 ---------------
 
-The block is not signed off. The sign-off of run R9 is open on one item, and
-the project's electromigration check fails; every other check of sign-off
-passes, setup (+0.0055 ns at slow, +0.017 ns on the views as read back) and
-slew among them. Run R11, the same flow built again at the release commit,
-did not repeat R9's repair rounds and its sign-off fails slew and capacitance
-on buffers of its last round as well (README, section Status). Figures that
-these notes do not give are in the README, section Status.
+Run R14's sign-off ends SIGNOFF PASS: every check of the sign-off command
+passes, setup (+0.0588 ns at slow, +0.082 ns on the views as read back),
+hold, slew and capacitance, the RTL-to-netlist check, DRC and LVS among
+them. The project's electromigration check fails, and stays open (README,
+section Status).
 
-.. list-table:: Open items at run R9
+.. list-table:: Open items at run R14
    :header-rows: 1
 
    * - Item
      - Figure
-   * - rtl check (RTL against the final netlist)
-     - fails on register pairing once synthesis recodes the state machines;
-       passes on a placed netlist synthesized without recoding, whose layout
-       is not yet built
    * - electromigration (the project's own check)
-     - rail via stacks at 153.8% (VSS) and 112.2% (VDD) of their share at
-       1.25 times the peak-window power, one TopVia1 array at 107.0%
+     - rail via stacks at 151.5% (VSS) and 109.7% (VDD) of their share at
+       1.25 times the peak-window power, one TopVia1 array at 107.4%
 
 Known limits
 ------------

@@ -315,19 +315,20 @@ area without the macros (1,128,218 um2).
    * - R13
      - d5dee74 (host decoder's encoding kept, channel blockages)
      - `make gds handoff` then `make signoff` from an empty folder in a clean
-       clone, flow at 4 threads, sign-off at 6
-     - +0.0498 (the fifth round's reading of sign-off's parasitics)
+       clone, flow at 4 threads, sign-off at 6 (SIGNOFF PASS)
+     - +0.0498 (sign-off, func slow)
      - 0
-     - +0.024
+     - +0.0242 at fast, passes in both modes
      - 0
      - 0 (sign-off)
-     - not read
+     - 873,998 with tree, repair and decap
      - r12_r13_closure.rst
    * - R14
      - d5dee74, as R13
      - `make gds handoff` then `make signoff` from an empty folder in a clean
        clone, flow at 4 threads, sign-off at 8 (SIGNOFF PASS), recorded
-       in signoff.csv
+       in signoff.csv; `signoff run --release` at 28d71e0 on its database:
+       SIGNOFF PASS
      - +0.0588 (sign-off, func slow)
      - 0
      - +0.0246 at fast, passes in both modes

@@ -312,3 +312,29 @@ north-west feed at 107.4% (R9: 107.0%). Drop 0.52% (VDD) and 0.84% (VSS) at
 1.25 times, against 2%. The grid is that of R9 but for the channel's stacks,
 so this is not a fourth attempt at the electromigration target; the item
 stays on the pending list with these figures.
+
+R13's sign-off
+--------------
+
+`make signoff` in R13's clone (sign-off at 6 threads) ends SIGNOFF PASS as
+well: 29 checks pass, record not compared (it wrote its own clone's copy of
+runs/signoff.csv, which was not committed). Setup +0.0498 ns, hold
++0.0242 ns, 72.30 mW over the peak window, 873,998 um2 of cells, 52,834
+placed cells, drop 0.674%. Its project checks: the four-state simulation and
+the scan shift pass, electromigration fails at the same items as R14's (VSS
+stack 151.6%, VDD stack 109.3%, VSS TopVia1 array 107.4%), check-tm2 did not
+run (make stopped at check-em, as on R14), and the read-back of its views
+passes. Two builds of one commit thus give the same verdicts, with figures
+within 0.01 ns of slack and 0.05% of power and area of each other.
+
+Release run
+-----------
+
+`signoff run signoff/cleobury_rla.toml --release` ran on R14's database in
+R14's clone, moved to commit 28d71e0 (which commits R14's runs/signoff.csv,
+the pending list with R14's electromigration figures and these records), at
+8 threads beside R13's sign-off: **SIGNOFF PASS**, 30 checks passing (record
+among them, 18 of 18 figures within 2% of runs/signoff.csv), and frozen,
+rebuilt, levels and faults with nothing to judge. The pending list holds only
+the project's electromigration row, which is not one of the sign-off
+command's checks.
