@@ -219,20 +219,21 @@ the fraction of the 70% limit that is used, so a share above 100% fails.
 
 The drop meets its limit with more than half to spare. Electromigration does
 not (run R14's figures; on R9, 1 VDD and 36 VSS rail stacks were over their
-share, and R7 had 3 and 76; the count was not read on R14).
-The worst VSS stacks stand on the straps at x = 815.16 and 755.16 near the
-south edge, beside the south VSS feed at a third of the width: the strap at
-755.16 is now joined to the north collector, but at the south its nearest
-collector end belongs to VDD, so the current of the cells round the south feed
-reaches it through the rails and the stacks of the joined strap at 815.16.
-The VDD one is a 6-cut stack in the vertical channel, where wider stacks
-overflowed global routing (R9 had 112.2% there at nine cuts). The north-west VSS feed pin carries 36% of its net's
-current, because the six VSS straps west of it lie under no collector of their
-net, and the TopVia1 array under it, which takes 4.6 mA into the straps of
-u_phase.u_ram0, is over its share. Figures over an SRAM rest on the macros'
-abstract models: their power comes from the kit's Liberty at the typical
-corner and reaches the grid at the Metal4 pins of their LEF abstracts, so the
-Via4 arrays and the straps over a macro are estimates and the drop inside a
-macro is not seen. The grid variants that led to this grid are recorded in
-runs/, in the power grid variants record and the closure records of runs R6
-and R7, of runs R8 and R9 and of runs R12 and R13.
+share, and R7 had 3 and 76; the count was not read on R14). The worst VSS
+stack stands on the strap at x = 815.16 near the south edge, beside the south
+VSS feed at a third of the width (on R9 the strap at 755.16 was among the
+worst too): the strap at 755.16 is joined to the north collector, but at the
+south its nearest collector end belongs to VDD, so the current of the cells
+round the south feed reaches it through the rails and the stacks of the joined
+strap at 815.16. The worst VDD stack is a 6-cut stack in the vertical channel,
+where wider stacks overflowed global routing (R9 had 112.2% there at nine
+cuts). The north-west VSS feed pin carries 36% of its net's current, because
+the six VSS straps west of it lie under no collector of their net, and the
+TopVia1 array under it, which takes 4.6 mA into the straps of u_phase.u_ram0,
+is over its share. Figures over an SRAM rest on the macros' abstract models:
+their power comes from the kit's Liberty at the typical corner and reaches the
+grid at the Metal4 pins of their LEF abstracts, so the Via4 arrays and the
+straps over a macro are estimates and the drop inside a macro is not seen. The
+grid variants that led to this grid are recorded in runs/, in the power grid
+variants record and the closure records of runs R6 and R7, of runs R8 and R9
+and of runs R12 and R13.

@@ -195,7 +195,8 @@ is a site wider than the frozen outline.
 
 `make signoff` builds the design from a clean checkout to GDS in build/flow/,
 writes the hand-off views, runs the full sign-off with `--record`, the
-project's own checks (`make checks`) and the read-back of the hand-off views.
+project's own checks (`make -k checks`, so that each runs when another fails) and
+the read-back of the hand-off views.
 Run R14 took about three hours (flow to the hand-off views 1 h 53 min at 4
 threads beside another run, sign-off and the project's checks about an hour at
 8 threads, the DRC decks most of it). Other targets: `make place`,
