@@ -336,6 +336,17 @@ area without the macros (1,128,218 um2).
      - 0 (sign-off)
      - 873,902 with tree, repair and decap
      - r12_r13_closure.rst
+   * - R15
+     - 817c5b3 (the release commit)
+     - `make signoff` from an empty folder in a clean clone, 10 threads:
+       SIGNOFF PASS; every project check but check-em passes
+     - +0.1123 (sign-off, func slow)
+     - 0
+     - +0.0205 at fast, passes in both modes
+     - 0
+     - 0 (sign-off)
+     - 873,895 with tree, repair and decap
+     - r12_r13_closure.rst
 
 signoff.csv holds the figures that `signoff run --record` wrote for run R14.
 r5_clock_tree.txt is the clock-tree report that flow/scripts/cts.tcl writes

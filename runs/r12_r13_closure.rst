@@ -338,3 +338,38 @@ among them, 18 of 18 figures within 2% of runs/signoff.csv), and frozen,
 rebuilt, levels and faults with nothing to judge. The pending list holds only
 the project's electromigration row, which is not one of the sign-off
 command's checks.
+
+Run R15: `make signoff` at the release commit
+---------------------------------------------
+
+R15 is `make signoff` at the release commit 817c5b3, in a clean clone and an
+empty build folder, at 10 threads for the flow and the sign-off alike. Its
+flow stages took 1 h 03 min. Its routed database is identical to R13's and
+R14's; its rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round start (sign-off parasitics)
+     - setup / hold / electrical
+     - round
+   * - 1 (routed)
+     - -0.615 / -0.021 / 80
+     - repair
+   * - 2
+     - +0.0142 / -0.055 / 18
+     - repair
+   * - 3 to 5
+     - +0.1123 / +0.0205 / 0
+     - nothing to repair
+
+Its sign-off ends **SIGNOFF PASS**: 29 checks pass, and frozen, rebuilt,
+levels, faults and record have nothing to judge (its record went to the
+clone's copy of runs/signoff.csv and was not committed; the committed record
+stays R14's). Setup +0.1123 ns, hold +0.0205 ns, 72.30 mW over the peak
+window, 873,895 um2 of cells, 52,829 placed cells, drop 0.674%. The project's
+checks, now all run with -k: the four-state simulation, the scan shift, the
+TopMetal2 check and the read-back of the hand-off views pass, and
+electromigration fails at the same items as on R13 and R14 (VSS stack
+151.6%, VDD stack 110.1%, VSS TopVia1 array 107.4%), so `make signoff` exits
+with an error on check-em alone.

@@ -31,9 +31,7 @@ documents, run records, runs/signoff.csv and the pending list, the probe
 target for the rtl check (flow/scripts/synth_database.tcl,
 `make synth-netlist-db`, which no stage of the flow uses), and -k on the
 project's checks in `make signoff`; every stage of the flow hashes the same
-inputs. `make signoff` was not run again at the release commit itself. Its
-sign-off, recorded in runs/signoff.csv, ends
-**SIGNOFF PASS**: 29 checks pass, among them setup, hold, slew and capacitance,
+inputs. Its sign-off, recorded in runs/signoff.csv, ends **SIGNOFF PASS**: 29 checks pass, among them setup, hold, slew and capacitance,
 clocks, the RTL-to-netlist check, equivalence, gatesim, DRC, LVS, antenna,
 coverage, mutants, power and IR, and frozen, rebuilt, levels, faults and record
 have nothing to judge. Of the project's own checks, the four-state
@@ -54,6 +52,14 @@ well. Its sign-off also ends SIGNOFF PASS (29 checks, record not compared),
 with setup +0.0498 ns, hold +0.0242 ns and
 72.30 mW, and its electromigration check fails at the same places (VSS
 151.6%, VDD 109.3%, TopVia1 107.4%).
+
+Run R15 is `make signoff` at the release commit itself (817c5b3; later
+commits change only documents and run records), in a clean clone and an
+empty build folder at 10 threads. Its sign-off ends SIGNOFF PASS as well
+(29 checks), with setup +0.1123 ns, hold +0.0205 ns and 72.30 mW; its
+project checks, run with -k, pass but for electromigration (VSS 151.6%, VDD
+110.1%, TopVia1 107.4%), check-tm2 among them (runs/r12_r13_closure.rst,
+section Run R15).
 
 What changed since R9, the run of the previous landing of this release:
 - The host decoder's state register keeps its encoding in synthesis
@@ -126,7 +132,8 @@ Open, each with its best figure and cause (signoff/pending holds the first):
   miss in test E5 (branch eco-incremental), but has not run in a full flow.
 - check-tm2 did not run inside R14's `make signoff` (make stopped the checks
   target at the failing check-em); it was run by hand on R14's GDS and
-  passes. The Makefile now runs every check with -k.
+  passes. The Makefile now runs every check with -k, and check-tm2 passes
+  inside R15's `make signoff`.
 - Setup closes with +0.0588 ns at slow, and it rests on the flow's platform
   Liberty (revision 0.1.3); the kit's newer standard-cell Liberty (0.1.4) read
   setup 0.55 ns worse on R7's views (doc/integration.rst), and was not read on
