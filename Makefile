@@ -38,7 +38,15 @@ signoff: gds handoff
 	$(SIGNOFF) run $(CONFIG) -D flow=$(FLOW_BUILD) -j $(THREADS) --record --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k checks EM_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
 	$(MAKE) handoff-readback || status=1; \
+	$(MAKE) port-wires || status=1; \
 	exit $$status
+
+# the wire from each clock and reset pin to the cell that it drives
+.PHONY: port-wires
+port-wires:
+	@mkdir -p build/checks
+	PORT_WIRES_ODB=$(FLOW_BUILD)/6_final.odb $(OPENROAD_EXE) -no_init -no_splash -exit scripts/port_wires.tcl > build/checks/port_wires.txt 2>&1; \
+	  status=$$?; cat build/checks/port_wires.txt; exit $$status
 
 clean:
 	rm -rf build/flow build/signoff build/signoff-ci

@@ -7,7 +7,7 @@ FLOW_PYTHON ?= $(or $(PYTHON_EXE),python3)
 ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/cleobury_rla/base
 
 FLOW_RTL ?= $(if $(wildcard design.json),design.json $(shell $(FLOW_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
-FLOW_COMMON = flow/config.mk constraints/func.sdc $(FLOW_SCRIPTS)/flow_setup.tcl
+FLOW_COMMON = flow/config.mk constraints/func.sdc $(FLOW_SCRIPTS)/flow_setup.tcl $(FLOW_SCRIPTS)/tidy.tcl
 
 # openroad stage: script, log
 define run_openroad
@@ -58,7 +58,7 @@ $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/stamps/floorplan
 
 # power grid
 $(FLOW_BUILD)/stamps/pdn: $(FLOW_BUILD)/2_floorplan.odb FORCE
-	$(call hash_stamp,$@,$(FLOW_BUILD)/2_floorplan.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/pdn.tcl)
+	$(call hash_stamp,$@,$(FLOW_BUILD)/2_floorplan.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/grid.tcl)
 
 $(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/stamps/pdn
 	$(call run_openroad,$(FLOW_SCRIPTS)/pdn.tcl,3_pdn)

@@ -89,10 +89,21 @@ foreach row [$clock_block getRows] {
 
 # a cell in row r draws on rails r and r + 1; stretches are counted per rail, 30 um long, the
 # spacing of the topmetal1 straps of the two nets
+# in the channel between the macro columns every vdd rail has a single via stack, so on a rail whose
+# stacks the grid analysis finds loaded the whole channel width counts as one stretch
+set clock_hot_rails {}
 proc clock_rail_keys {x y} {
   set rail [expr {int(round(($y - $::clock_core_y0) / $::clock_row_height))}]
   set stretch [expr {int(floor(($x - $::clock_core_x0 - 15.0) / $::clock_stretch))}]
-  return [list $rail,$stretch [expr {$rail + 1}],$stretch]
+  set keys {}
+  foreach key_rail [list $rail [expr {$rail + 1}]] {
+    if {[dict exists $::clock_hot_rails $key_rail] && [between_macros [expr {round($x * $::clock_dbu)}] [expr {round($y * $::clock_dbu)}]]} {
+      lappend keys $key_rail,channel
+    } else {
+      lappend keys $key_rail,$stretch
+    }
+  }
+  return $keys
 }
 
 proc clock_room {x y} {
@@ -428,45 +439,6 @@ estimate_parasitics -placement
 regroup_clock_leaves
 estimate_parasitics -placement
 
-# a rail via stack with a clock cell within 30 um on each side gets half as many cuts again, since
-# a stack of six cuts carries about two clock buffers within 70% of its current limit at 1.25 times
-# the peak power; widening every stack next to a clock cell, or doubling the cuts, left global routing
-# with overflow at the mouths of the vertical channel
-# stacks in a channel between two macros (a macro within 100 um on each side, at the stack's height
-# give or take 50 um) keep their cuts: on run R13's first try, with the tree's root and branches in the
-# vertical channel, widening every stack there beside a clock cell left its GCells with no horizontal
-# capacity and global routing with 339 overflows
-proc widen_clock_stacks {columns} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set reach [expr {round(30.0 * $dbu)}]
-  set rails {}
-  foreach inst [clock_cells] {
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    dict lappend rails [$box yMin] $x
-    dict lappend rails [$box yMax] $x
-  }
-  set chosen {}
-  set kept 0
-  foreach stack [rail_stacks] {
-    lassign $stack net_name x y
-    if {![dict exists $rails $y]} continue
-    set near 0
-    foreach cx [dict get $rails $y] {
-      if {abs($cx - $x) <= $reach} {
-        incr near
-      }
-    }
-    if {$near < 2} continue
-    if {[between_macros $x $y]} {
-      incr kept
-    } else {
-      lappend chosen $stack
-    }
-  }
-  puts "rail via stacks beside clock cells widened to $columns cuts: [llength $chosen], [widen_rail_stacks $chosen $columns] arrays; in channels between macros, kept: $kept"
-}
-
 # each macro clock pin joins the tree net that leads its read registers by about 0.75 ns, through two
 # buffers, because read data arrives 6.4 to 6.6 ns after the macro clock at the slow corner
 set lead_target 0.75
@@ -518,6 +490,18 @@ proc place_beside {cell net} {
 # macros, and a wire that long on a trunk slowed every register below it by up to 0.5 ns
 estimate_parasitics -placement
 count_clock_cells 0
+
+# each clock port drives one buffer beside its pin, and the wire from there to the tree is repeated
+# below like any other clock wire
+foreach port {core_clk host_clk} {
+  lassign [[[ord::get_db_block] findBTerm $port] getFirstPinLocation] found x y
+  set x [expr {double($x) / $clock_dbu}]
+  set y [expr {double($y) / $clock_dbu}]
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets $port] -location [list $x $y] \
+    -buffer_name ${port}_pin_buffer -net_name ${port}_buffered
+  clock_place [sta::sta_to_db_inst [get_cells ${port}_pin_buffer*]] $x $y
+}
+
 foreach inst [sram_instances] {
   lassign [[$inst findITerm A_CLK] getAvgXY] found x y
   set box [$inst getBBox]
@@ -652,6 +636,22 @@ puts "clock gates given a later clock: $skewed"
 # clock cells on crowded stretches, the tree builder's among them, move to nearby sites with room
 puts "clock cells moved to spread the rail load: [count_clock_cells 1]"
 
+# a channel rail whose via stack the grid analysis loads beyond 60% of its share keeps one clock
+# cell across the channel; on run R14 the vdd stacks there carried up to three clock buffers and
+# up to 110% of their share, and spreading every channel rail that way moved the tree's cells so
+# far that hold repair took 0.3 ns of setup from the gated branches; the analysis wants every cell
+# on its row
+global_connect
+detailed_placement
+foreach stack [channel_stacks_over [stack_loads] 0.6] {
+  lassign $stack net_name x y load
+  dict set clock_hot_rails [expr {int(round(($y / double($clock_dbu) - $clock_core_y0) / $clock_row_height))}] 1
+}
+puts "channel rails with loaded via stacks: [dict size $clock_hot_rails], clock cells moved off them: [count_clock_cells 1]"
+
+# the leaf regrouping can leave a delay buffer without loads
+remove_unloaded_cells
+
 # repair with both corners, the tree's latencies in the port budgets
 read_sdc $func_sdc
 free_scan_enable
@@ -665,8 +665,7 @@ global_connect
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-widen_clock_stacks 9
-widen_hot_stacks 150 12 9
+widen_loaded_stacks 0.6 12 9
 
 # tree report at the slow corner, latest arrivals, and the fast corner, earliest
 estimate_parasitics -placement

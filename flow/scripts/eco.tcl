@@ -135,6 +135,51 @@ proc delay_clock_gates {step target room} {
   return $delayed
 }
 
+# useful skew at single registers: a register that captures a setup miss gets its clock later by up
+# to two buffers at its clock pin, where what it launches keeps the given room and its own inputs keep
+# 0.1 ns of hold for each buffer, at most eight a round; on a test round from run R12's fourth-round
+# start this closed the last miss, at an averager register whose launches had 6.1 ns to spare
+proc delay_registers {step target room hold_step} {
+  set candidates {}
+  foreach cell [all_registers -edge_triggered] {
+    if {![string match sg13g2_*df* [get_property $cell ref_name]]} continue
+    set clock ""
+    set capture 1e9
+    set hold 1e9
+    set launch 1e9
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin is_clock]} {
+        set clock $pin
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack < $capture} { set capture $slack }
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && $slack < $hold} { set hold $slack }
+    }
+    if {$clock eq "" || $capture >= 0.0} continue
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack < $launch} { set launch $slack }
+    }
+    lappend candidates [list $capture $launch $hold $cell $clock]
+  }
+  set delayed 0
+  foreach item [lsort -real -index 0 $candidates] {
+    if {$delayed >= 8} break
+    lassign $item capture launch hold cell clock
+    set count [expr {min(2, int(ceil(($target - $capture) / $step)), int(floor(($launch - $room) / $step)), int(floor($hold / $hold_step)))}]
+    if {$count < 1} continue
+    puts "register [get_full_name $cell]: capture slack [format %.3f $capture], launch slack [format %.3f $launch], hold slack [format %.3f $hold], $count buffers"
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $clock -buffer_name register_skew -net_name register_skew_net
+    }
+    incr delayed
+  }
+  puts "registers delayed: $delayed of [llength $candidates] capturing setup misses"
+  return $delayed
+}
+
 # functional slack with scan_en held as sign-off holds it, then shift hold
 proc slack_summary {} {
   global func_sdc
@@ -179,17 +224,46 @@ proc mend_electrical_both {} {
   free_scan_enable
 }
 
+# a net's pins by instance and pin name
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
+proc clear_wires {nets} {
+  set cleared 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  return $cleared
+}
+
 lassign [slack_summary] setup total hold shift_hold
 set misses [electrical_misses_both]
 puts "routed: wns $setup tns $total hold $hold shift hold $shift_hold electrical $misses"
 set timing_met [expr {$setup >= 0.0 && $hold >= 0.0 && $shift_hold >= 0.0}]
 
 if {!$timing_met || $misses > 0} {
-  # what each instance was and where it stood
+  # what each instance was and where it stood, and the pins of each signal net
   set before_insts {}
   foreach inst [$block getInsts] {
     dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
+  set before_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set before_nets [$net getName] [net_pins $net]
+  }
+  # a cell left without loads by the round before goes here, since removing a buffer inside an
+  # incremental global route crashed the router
+  remove_unloaded_cells
   global_route -start_incremental
 
   if {$timing_met} {
@@ -206,6 +280,7 @@ if {!$timing_met || $misses > 0} {
     # again, and run R3 came out with 18 capacitance pins over after margins of 10%
     set_case_analysis 0 [get_ports scan_en]
     delay_clock_gates 0.12 0.2 0.3
+    delay_registers 0.12 0.2 0.3 0.1
     # first while every net still has sign-off's parasitics: on a test round from run R7's last
     # database, repair_design rebuffered the net over its capacitance limit with a one-drive buffer
     # again, since it reads the nets that it builds with wire-load models
@@ -252,22 +327,56 @@ if {!$timing_met || $misses > 0} {
   }
   check_placement -verbose
 
-  # every signal wire is cleared and routed again on the kept guides, since an incremental detailed
-  # route left thousands of violations around the new cells and stopped at a pin without access point
-  set cleared 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cleared
+  # touched nets: new ones, those whose pins changed (removed cells' nets among them), and those on
+  # new, resized or moved cells
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
     }
   }
-  puts "wires cleared: $cleared"
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+      dict set touched $name $net
+    }
+  }
+
+  # only the touched nets lose their wires, since a full reroute moved the worst slack by up to
+  # 0.06 ns each round and differed between two runs of one commit (R13 and R14)
+  set cleared [clear_wires [dict values $touched]]
+  puts "nets touched: [dict size $touched], wires cleared: $cleared"
 
   global_route -end_incremental -congestion_report_file $flow_build/reports/${eco_output}_congestion.rpt
   global_connect
-  detailed_route -output_drc $flow_build/reports/${eco_output}_route_drc.rpt -droute_end_iter 40 -verbose 1
+
+  # an incremental route that stops or keeps violations falls back to clearing every signal wire and
+  # routing again on the kept guides; an earlier incremental try stopped at a pin without access point
+  set failed [catch {detailed_route -output_drc $flow_build/reports/${eco_output}_route_drc.rpt -droute_end_iter 40 -verbose 1} message]
+  set violations [expr {$failed ? -1 : [drt::detailed_route_num_drvs]}]
+  if {!$failed && $violations == 0} {
+    puts "route: incremental, [dict size $touched] nets"
+  } else {
+    if {$failed} {
+      puts "route: full reroute after incremental failed: $message"
+    } else {
+      puts "route: full reroute after incremental left $violations violations"
+    }
+    set signal {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} {
+        lappend signal $net
+      }
+    }
+    puts "wires cleared: [clear_wires $signal]"
+    detailed_route -output_drc $flow_build/reports/${eco_output}_route_drc.rpt -droute_end_iter 40 -verbose 1
+  }
 
   # antennas, with margin and up to three rounds, since one round on run R4 left a net at a ratio of
   # 298 against 200 in sign-off's check

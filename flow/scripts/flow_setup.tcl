@@ -5,6 +5,7 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set func_sdc constraints/func.sdc
 set stage_start [clock seconds]
+source flow/scripts/tidy.tcl
 
 set_thread_count $flow_threads
 file mkdir $flow_build/reports
@@ -349,38 +350,36 @@ proc between_macros {x y} {
   return [expr {$west && $east}]
 }
 
-# the rail via stacks that carry the most current in the flow's own grid analysis of the placed
-# layout, with a nominal activity, get the given number of cuts; the estimate ranks stacks, it does
-# not judge them: on run R7's tree, sign-off's 80 hottest vss stacks ranked within the estimate's
-# hottest 250 but for seven
-proc widen_hot_stacks {count columns channel_columns} {
+# the current of every six-cut rail via stack in the flow's own grid analysis of the placed layout, as
+# a dict of {net_name x y} in database units to the fraction of the stack's share that it takes at
+# 1.25 times the power; the analysis takes the kit's sheet resistances, which set_layer_rc overwrites
+# for the timing estimates, and a nominal activity of 0.2, which reads about 1.5 times the power of
+# the peak workload
+proc stack_loads {} {
   global flow_build
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  # within 50 um of a macro (the channels between the macro strips and at their mouths) a hot stack
-  # gets fewer cuts: on a first try with twelve there, global routing overflowed in the vertical
-  # channel (44 overflows, GCells with no horizontal capacity left)
-  set near_macro {}
-  foreach inst [sram_instances] {
-    set box [$inst getBBox]
-    lappend near_macro [list [expr {[$box xMin] - 50 * $dbu}] [expr {[$box yMin] - 50 * $dbu}] \
-      [expr {[$box xMax] + 50 * $dbu}] [expr {[$box yMax] + 50 * $dbu}]]
-  }
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
   set by_row {}
-  foreach stack [rail_stacks {6 9}] {
+  foreach stack [rail_stacks] {
     lassign $stack net_name x y
     dict lappend by_row $net_name,$y $x
   }
-  set_pdnsim_net_voltage -net VDD -voltage 1.08
+  set kept_ohms {}
+  foreach {layer ohms} {Metal1 0.135 Metal2 0.103 Metal3 0.103 Metal4 0.103 Metal5 0.103 TopMetal1 0.021} {
+    dict set kept_ohms $layer [[$tech findLayer $layer] getResistance]
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  set_pdnsim_net_voltage -net VDD -voltage 1.2
   set_pdnsim_net_voltage -net VSS -voltage 0.0
   set_power_activity -global -activity 0.2
   estimate_parasitics -placement
-  set chosen {}
-  set chosen_channel {}
-  set kept 0
+  # six cuts of 0.19 um at 0.4 mA/um2, 70% of it, at 1.25 times the power
+  set share [expr {6 * 0.19 * 0.19 * 0.4e-3 * 0.7 / 1.25}]
+  set loads {}
   foreach net_name {VDD VSS} {
-    set file $flow_build/reports/5_1_cts_${net_name}_currents.csv
+    set file $flow_build/reports/grid_${net_name}_currents.csv
     analyze_power_grid -net $net_name -corner slow -enable_em -em_outfile $file
-    set currents {}
     set handle [open $file]
     gets $handle
     while {[gets $handle line] >= 0} {
@@ -396,36 +395,73 @@ proc widen_hot_stacks {count columns channel_columns} {
         }
       }
       if {abs($best - $x) > 5 * $dbu} continue
-      dict incr currents "$net_name $best $y" 0
-      dict set currents "$net_name $best $y" [expr {[dict get $currents "$net_name $best $y"] + abs($current)}]
+      dict incr loads "$net_name $best $y" 0
+      dict set loads "$net_name $best $y" [expr {[dict get $loads "$net_name $best $y"] + abs($current) / $share}]
     }
     close $handle
-    set ranked [lsort -real -decreasing -stride 2 -index 1 $currents]
-    set taken 0
-    foreach {stack current} $ranked {
-      if {$taken >= $count} break
+  }
+  dict for {layer ohms} $kept_ohms {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  return $loads
+}
+
+# stacks in a channel between two macros, as {net_name x y share}, that take more than the fraction
+proc channel_stacks_over {loads fraction} {
+  set found {}
+  dict for {stack load} $loads {
+    lassign $stack net_name x y
+    if {$load > $fraction && [between_macros $x $y]} {
+      lappend found [list $net_name $x $y $load]
+    }
+  }
+  return $found
+}
+
+# rail via stacks that the analysis loads beyond the fraction of their six-cut share get more cuts;
+# on run R14's tree with the grid of both ends fed, a fraction of 0.6 took in 41 of the 43 stacks
+# that sign-off's workload put above 85%; stacks in a channel between macros keep six cuts, since
+# the channel's mouths overflowed global routing with its stacks widened (run R13's first tries),
+# and the tree spreads its cells there instead
+proc widen_loaded_stacks {fraction columns macro_columns} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set near_macro {}
+  foreach inst [sram_instances] {
+    set box [$inst getBBox]
+    lappend near_macro [list [expr {[$box xMin] - 50 * $dbu}] [expr {[$box yMin] - 50 * $dbu}] \
+      [expr {[$box xMax] + 50 * $dbu}] [expr {[$box yMax] + 50 * $dbu}]]
+  }
+  set loads [stack_loads]
+  set chosen {}
+  set chosen_macro {}
+  foreach net_name {VDD VSS} {
+    set over 0
+    set most 0.0
+    dict for {stack load} $loads {
       lassign $stack stack_net x y
-      set in_channel 0
+      if {$stack_net ne $net_name} continue
+      set most [expr {max($most, $load)}]
+      if {$load <= $fraction || [between_macros $x $y]} continue
+      incr over
+      set in_macro_reach 0
       foreach box $near_macro {
-        lassign $box x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-          set in_channel 1
+        lassign $box bx0 by0 bx1 by1
+        if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
+          set in_macro_reach 1
         }
       }
-      if {[between_macros $x $y]} {
-        # the vertical channel keeps its stacks as they are: on run R13's first tries its mouths
-        # overflowed global routing with the channel's stacks widened
-        incr kept
-      } elseif {$in_channel} {
-        lappend chosen_channel $stack
+      if {$in_macro_reach} {
+        lappend chosen_macro $stack
       } else {
         lappend chosen $stack
       }
-      incr taken
     }
-    puts "$net_name: hottest rail stack [lindex $ranked 0] carries [format %.4f [expr {[lindex $ranked 1] * 1e3}]] mA in the estimate"
+    puts "$net_name: [format %.0f [expr {100.0 * $most}]]% of the six-cut share at most, $over stacks outside the channels above [format %.0f [expr {100.0 * $fraction}]]%"
   }
-  puts "rail via stacks hottest in the estimate widened to $columns cuts: [llength $chosen], [widen_rail_stacks $chosen $columns] arrays"
-  puts "rail via stacks hottest in the estimate within 50 um of a macro widened to $channel_columns cuts: [llength $chosen_channel], [widen_rail_stacks $chosen_channel $channel_columns] arrays"
-  puts "rail via stacks hottest in the estimate in channels between macros, kept: $kept"
+  set channel [channel_stacks_over $loads 0.0]
+  set worst [lindex [lsort -real -decreasing -index 3 $channel] 0]
+  puts "stacks in channels between macros: [llength $channel], [llength [channel_stacks_over $loads 1.0]] above their share, the most loaded [lindex $worst 0] ([format %.2f [expr {[lindex $worst 1] / double($dbu)}]], [format %.2f [expr {[lindex $worst 2] / double($dbu)}]]) at [format %.0f [expr {100.0 * [lindex $worst 3]}]]%"
+  puts "rail via stacks widened to $columns cuts: [llength $chosen], [widen_rail_stacks $chosen $columns] arrays"
+  puts "rail via stacks within 50 um of a macro widened to $macro_columns cuts: [llength $chosen_macro], [widen_rail_stacks $chosen_macro $macro_columns] arrays"
 }
