@@ -133,3 +133,73 @@ Metal1 rail segment there too. At the peak power the VSS TopVia1 array at
 is over the limit as well. The probes point to local remedies: more cuts where
 the clock repeaters stand rather than denser straps over the whole core, and a
 collector or more TopVia1 cuts for the VSS straps in the west column.
+
+Every strap fed at both ends (run R16)
+--------------------------------------
+
+R5, R7 and R9 added cuts round the straps that no collector joined; none of
+them joined a strap to a feed. The current split of R14's worst items
+(runs/r14_em_split.txt, written by scripts/em_split.py) named the cause. Of the
+39 VSS stacks over their share, 1.85 of 2.29 mA was current passing sideways
+along the rails from unfed or one-end-fed straps, and only 0.26 mA was clock
+cells. The worst VDD stack, in the vertical channel, was all local load, half
+of it three clock buffers. The north-west VSS TopVia1 array took about 40% of
+its current along its Metal5 strap from the unfed straps to the west.
+
+The fourth grid gives each edge a TopMetal1 lane of each net along its full
+width, so that every strap is joined to a feed of its own net at both ends.
+The outer net's straps pass under the inner lane on Metal5 jumpers, and the
+outer lane passes under the inner net's feed pins on Metal5. The feed pins
+keep their x positions. The Cleobury-RLA power grid description gives the
+geometry.
+
+It was first tried on R14's final layout: the grid of R14 was stripped and
+flow/scripts/grid.tcl built again on the placed cells, and the flow's
+analyze_power_grid ran with the kit's sheet resistances and the per-instance
+power of R14's sign-off at the peak window, followed by scripts/check_em.py.
+These probes share R14's placement and power, so they compare grids, not
+runs.
+
+.. list-table:: Grid probes on R14's layout at R14's peak-window power
+   :header-rows: 1
+
+   * - Probe
+     - Drop, VDD / VSS
+     - Stacks over their share, VDD / VSS
+     - Worst stack, VDD / VSS
+     - VSS TopVia1 at (395.16, 1,390.26)
+   * - R14 as built (sign-off)
+     - 0.42% / 0.67%
+     - 7 / 39
+     - 109.7% / 151.5%
+     - 107.4%
+   * - T5: both ends fed, every stack six cuts
+     - 0.33% / 0.34%
+     - 10 / 3
+     - 110.0% / 114.0%
+     - 50.4%
+   * - T6: T5 with R14's clock and hot-stack widening
+     - 0.33% / 0.34%
+     - 4 / 1
+     - 109.7% / 105.8%
+     - 50.3%
+   * - T7: T5 with the stacks widened where the tree-stage analysis of
+       R14's tree loads them above 60% of the six-cut share
+     - 0.33% / 0.34%
+     - 4 / 0
+     - 109.7% / 92.8%
+     - 50.4%
+
+With every strap fed, no stack carries current for unfed straps, and what is
+left over its share is local load. T7's four VDD stacks stand at x = 1,205.16
+in the vertical channel, where the single VDD stack of each rail carries up
+to three clock buffers (0.045 to 0.053 mA at the workload power against the
+0.0485 mA of six cuts), and where wider stacks overflowed global routing
+(R13a to R13c). The tree stage therefore spreads its cells on the channel
+rails that its grid analysis loads above 60%, to one clock cell across the
+channel. A first try spread every channel rail that way: the tree's cells
+moved so far that hold repair put delay cells on gated setup paths and the
+tree stage ended at -3.89 ns (probe C1 on R16's placement, against -0.11 ns with R14's rule). Spreading
+only the flagged rails (probe C2, 37 rails, 368 cells moved) ended the tree at
+-0.118 ns with hold +0.040 ns, no channel stack above its share in the
+analysis, and global routing without overflow.

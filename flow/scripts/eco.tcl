@@ -266,6 +266,11 @@ if {!$timing_met || $misses > 0} {
   remove_unloaded_cells
   global_route -start_incremental
 
+  # the repairs read the nets that they make without wires until the next round, and on run R16
+  # they put one-drive buffers on long nets each round (up to 260 fF behind a buf_1, 1.3 ns), which
+  # broke a clock gate's enable path by 1.1 ns, so the two smallest buffers are left out here
+  set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
+
   if {$timing_met} {
     # timing met and only slew or capacitance over: the mend alone, so that a round which only has
     # buffers of the round before to mend adds no repair of its own; on run R11 the third round's
