@@ -180,6 +180,15 @@ proc delay_registers {step target room hold_step} {
   return $delayed
 }
 
+# electrical repair with the delay cells left out, since with the two smallest buffers gone the fanout
+# repair of run R17's first round took a delay cell for a buffer behind 346 fF (2.0 ns)
+proc repair_electrical {} {
+  set delay_cells [get_lib_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}]
+  set_dont_use $delay_cells
+  repair_design -slew_margin 30 -cap_margin 30
+  unset_dont_use $delay_cells
+}
+
 # functional slack with scan_en held as sign-off holds it, then shift hold
 proc slack_summary {} {
   global func_sdc
@@ -290,7 +299,7 @@ if {!$timing_met || $misses > 0} {
     # database, repair_design rebuffered the net over its capacitance limit with a one-drive buffer
     # again, since it reads the nets that it builds with wire-load models
     mend_electrical
-    repair_design -slew_margin 30 -cap_margin 30
+    repair_electrical
     # setup to 0.15 ns, since routing the repaired nets again took 0.1 ns from each round of run R5
     repair_timing -setup -setup_margin 0.15 -hold -hold_margin 0.03 -repair_tns 100 -skip_last_gasp -max_passes 5
     free_scan_enable
@@ -301,7 +310,7 @@ if {!$timing_met || $misses > 0} {
     mend_macro_hold ""
 
     # the delay cells drive the macro pins slowly, and broke their 0.595 ns transition limit on run R3
-    repair_design -slew_margin 30 -cap_margin 30
+    repair_electrical
     # repair_design reads the nets it changes with wire-load models here (EST-0027) and left run R7 with
     # 11 pins over their limits on sign-off's parasitics, so what is still seen over is mended again
     mend_electrical
@@ -310,7 +319,7 @@ if {!$timing_met || $misses > 0} {
     # the scan-enable tree is constant in func, so it is repaired under the shift constraints, where
     # run R5 had two of its buffers over 300 fF
     read_sdc constraints/shift.sdc
-    repair_design -slew_margin 30 -cap_margin 30
+    repair_electrical
     read_sdc $func_sdc
     unset_input_delay [get_ports scan_en]
     free_scan_enable

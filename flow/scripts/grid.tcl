@@ -161,6 +161,14 @@ dict for {side lane} $lanes {
     incr inner_straps
   }
 
+  # the outer lane's breaks at the inner net's feed pins
+  set breaks {}
+  foreach pin $pins {
+    lassign $pin net_name pin_side pin_x0 index
+    if {$pin_side ne $side || $net_name ne $inner_net} continue
+    lappend breaks [list [expr {$pin_x0 - $top_spacing}] [expr {$pin_x0 + $pin_width + $top_spacing}]]
+  }
+
   # outer straps end just past the core edge, land on a metal5 jumper that passes under the inner
   # lane, and rise to the outer lane; the topvia1 of the strap's end rail stack gives way to one
   # array over the whole landing
@@ -199,17 +207,36 @@ dict for {side lane} $lanes {
     odb::dbSBox_create $outer_wire $metal5 [um $jx0] [um $jy0] [um $jx1] [um $jy1] STRIPE
     odb::dbSBox_create $outer_wire $top_metal [um $jx0] [um $ly0] [um $jx1] [um $ly1] STRIPE
     lappend outer_cuts [topvia_array $outer_wire $jx0 $ly0 $jx1 $ly1]
-    lappend outer_cuts [topvia_array $outer_wire $jx0 $oy0 $jx1 $oy1]
+    # the rise to the outer lane keeps off a lane break and its own arrays, since under a break
+    # the inner net's pin stands on topmetal1 (on run R16 four such arrays shorted the nets); a
+    # jumper there joins the break's metal5 and rises through the break's arrays
+    set pieces [list [list $jx0 $jx1]]
+    foreach gap $breaks {
+      lassign $gap gx0 gx1
+      set keep_x0 [expr {$gx0 - $jumper_landing - 1.0}]
+      set keep_x1 [expr {$gx1 + $jumper_landing + 1.0}]
+      set next {}
+      foreach piece $pieces {
+        lassign $piece px0 px1
+        if {$px1 <= $keep_x0 || $px0 >= $keep_x1} {
+          lappend next $piece
+          continue
+        }
+        if {$px0 < $keep_x0} { lappend next [list $px0 $keep_x0] }
+        if {$px1 > $keep_x1} { lappend next [list $keep_x1 $px1] }
+      }
+      set pieces $next
+    }
+    foreach piece $pieces {
+      lassign $piece px0 px1
+      if {$px1 - $px0 >= 3.0} {
+        lappend outer_cuts [topvia_array $outer_wire $px0 $oy0 $px1 $oy1]
+      }
+    }
     incr outer_straps
   }
 
   # outer lane, broken at each inner feed pin, whose lane current passes under it on metal5
-  set breaks {}
-  foreach pin $pins {
-    lassign $pin net_name pin_side pin_x0 index
-    if {$pin_side ne $side || $net_name ne $inner_net} continue
-    lappend breaks [list [expr {$pin_x0 - $top_spacing}] [expr {$pin_x0 + $pin_width + $top_spacing}]]
-  }
   set x $core_x0
   foreach gap [lsort -real -index 0 $breaks] {
     lassign $gap gx0 gx1
