@@ -9,14 +9,15 @@ the host clock. Its behaviour at the ports is specified in the Cleobury-RLA
 interface specification, and its implementation in the Cleobury-RLA design
 plan.
 
-Figures name the run that produced them. Run R14 is `make signoff` from an
-empty folder at commit d5dee74 and is the database of release 1.0. Its RTL is
-that of commit e5f4f87 with the host decoder's state encoding kept in
-synthesis; its floorplan keeps the channels between macros free of logic.
-Run R9 (flow of commit 824dc61) and run R7 (commit d0c350e) are earlier runs
-of the same RTL with the decoder recoded. Figures still named R7 or R9 below
-were not read again on R14. The power over the whole sustained run is that of run R5,
-since the later sign-offs judge the peak window only.
+Figures name the run that produced them. Run R18 is `make signoff` from an
+empty folder at commit ea91942 and is the database of release 1.1; its grid
+feeds every strap at both ends. Run R14 (commit d5dee74) was the database of
+release 1.0, with the same RTL and an earlier grid. Its RTL is that of commit
+e5f4f87 with the host decoder's state encoding kept in synthesis; its
+floorplan keeps the channels between macros free of logic. Figures still
+named R14, R9 or R7 below were not read again on R18. The power over the
+whole sustained run is that of run R5, since the later sign-offs judge the
+peak window only.
 
 Outline and layers
 ------------------
@@ -356,12 +357,14 @@ Power
 The supply nets are VDD and VSS. The block's grid ends on TopMetal1, and each
 net is fed at five points where the chip's TopMetal2 straps cross the block.
 In the abstract each net is one pin (VDD, VSS) with one port per feed point.
-A feed point is a pair of TopMetal1 pins, each 10 um wide and running from the
-die edge 18.25 um (north) or 18.68 um (south) into the block, VDD to the west
-and VSS to the east, 6 um apart. The Cleobury-RLA power grid description gives
-the collectors and straps behind the pins.
+A feed point is a pair of TopMetal1 pins, each 10 um wide, VDD to the west
+and VSS to the east, 6 um apart. The pin of the net whose lane lies next to
+the core runs 18.25 um (north, VSS) or 18.68 um (south, VDD) from the die edge
+into the block, and the other pin 9.72 um (north, VDD) or 10.15 um (south, VSS)
+into its own lane. The Cleobury-RLA power grid description gives the lanes and
+straps behind the pins.
 
-.. list-table:: Feed points, x from the west die edge (runs R5, R7, R9 and R14 alike)
+.. list-table:: Feed points, x from the west die edge (every run since R5)
    :header-rows: 1
 
    * - Feed point
@@ -420,11 +423,16 @@ grid up to the feed points adds to it, so the chip's IR budget must leave that
      - 72.27 mW
      - 27.91 mW
      - 60.2 mA, 75.3 mA at 1.25 times
+   * - peak window of the sustained run
+     - R18
+     - 72.42 mW
+     - 27.91 mW
+     - 60.4 mA, 75.4 mA at 1.25 times
 
 The peak window is defined in the Cleobury-RLA design plan, section Power
 grid. The SRAM share comes from the kit's Liberty models and is an estimate.
-Run R14 gives a static drop of 0.42% on VDD and 0.67% on VSS at the peak-window
-power, 0.52% and 0.84% at 1.25 times it.
+Run R18 gives a static drop of 0.32% on VDD and 0.34% on VSS at the peak-window
+power, 0.40% and 0.43% at 1.25 times it (R14: 0.52% and 0.84%).
 
 Hand-off views
 --------------
@@ -484,20 +492,21 @@ runs/handoff_readback.txt.
 Sign-off status
 ---------------
 
-Run R14's sign-off ends SIGNOFF PASS: every check of the sign-off command
-passes, setup (+0.0588 ns at slow, +0.082 ns on the views as read back),
-hold, slew and capacitance, the RTL-to-netlist check, DRC and LVS among
-them. The project's electromigration check fails, and stays open (README,
-section Status).
+Run R18's sign-off ends SIGNOFF PASS: every check of the sign-off command
+passes, setup (+0.1687 ns at slow), hold, slew and capacitance, the
+RTL-to-netlist check, DRC and LVS among them. Two of the project's own checks
+fail and stay open (README, section Status).
 
-.. list-table:: Open items at run R14
+.. list-table:: Open items at run R18
    :header-rows: 1
 
    * - Item
      - Figure
    * - electromigration (the project's own check)
-     - rail via stacks at 151.5% (VSS) and 109.7% (VDD) of their share at
-       1.25 times the peak-window power, one TopVia1 array at 107.4%
+     - three VDD rail stacks in the vertical channel at 118.6%, 112.7% and
+       107.7% of their share at 1.25 times the peak-window power
+   * - port wires (the project's own check)
+     - core_clk's pin buffer 34.4 um from the pin, against 30 um
 
 Known limits
 ------------

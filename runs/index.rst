@@ -347,8 +347,44 @@ area without the macros (1,128,218 um2).
      - 0 (sign-off)
      - 873,895 with tree, repair and decap
      - r12_r13_closure.rst
+   * - R16
+     - 787476d (grid with every strap fed at both ends, widening by the
+       tree-stage analysis, incremental repair rounds)
+     - `make signoff THREADS=12` from an empty folder in a clean clone;
+       stopped in its fourth repair round
+     - -0.916 (start of round 4, sign-off parasitics)
+     - -3.09
+     - +0.030
+     - 0
+     - 0 (router)
+     -
+     - r16_r18_release.rst
+   * - R17
+     - 61df317 (repair rounds without buf_1 and buf_2)
+     - as R16; rounds converged, GDS written, stopped before the hand-off
+       views since LVS on R16's layout had found VDD shorted to VSS at four
+       edge arrays; power and drop read on its final database
+     - +0.200 (start of round 4), +0.407 (flow, final)
+     - 0
+     - +0.030
+     - 0
+     - 0 (router)
+     -
+     - r16_r18_release.rst
+   * - R18
+     - ea91942 (no edge array under the other net's feed pin, delay cells
+       out of the rounds' electrical repair); release 1.1
+     - `make signoff THREADS=12` from an empty folder in a clean clone:
+       SIGNOFF PASS, recorded in signoff.csv; check-em and port-wires fail
+     - +0.1687 (sign-off, func slow)
+     - 0
+     - +0.0107 at fast, passes in both modes
+     - 0
+     - 0 (sign-off)
+     - 872,289 with tree, repair and decap
+     - r16_r18_release.rst
 
-signoff.csv holds the figures that `signoff run --record` wrote for run R14.
+signoff.csv holds the figures that `signoff run --record` wrote for run R18.
 r5_clock_tree.txt is the clock-tree report that flow/scripts/cts.tcl writes
 after the tree is built (placement estimates), copied from R5's build folder;
 r7_clock_tree.txt is flow/scripts/clock_report.tcl on R7's routed layout with
@@ -357,6 +393,10 @@ with the parasitics of its last repair round's sign-off timing run (the same
 routing; the final stage adds only fill). r14_clock_tree.txt is the same
 script on R14's final database with the parasitics of R14's own sign-off run,
 at slow and at fast. r7_peak_em.txt, r9_peak_em.txt and r14_peak_em.txt are
-the reports of `make check-em` on R7, R9 and R14.
+the reports of `make check-em` on R7, R9 and R14, and r18_peak_em.txt on R18.
+r18_clock_tree.txt is clock_report.tcl on R18's final database with the
+parasitics of its sign-off run, r18_checks.txt an excerpt of R18's project
+checks, and r14_em_split.txt the current split of R14's worst grid items
+(scripts/em_split.py).
 The layout pictures come from flow/scripts/layout_image.py at the end of the
 GDS stage.

@@ -8,146 +8,142 @@ ramp, averages the residual across ramps, transforms one ramp's residual in ever
 twelve with a 1,024-point radix-2 engine, and reports per-ramp logs, averages and
 spectra over an AXI4-Stream host link. It holds 11 SRAM macros.
 
-This is release 1.0 of the block. The sign-off command ends **SIGNOFF PASS**
-on run R14: every one of its checks passes. The block is nevertheless **not
-signed off as a whole**: one of the project's own checks, electromigration of
-the grid at 1.25 times the peak-workload power, fails on rail via stacks and
-one TopVia1 array after three grid designs missed it, and stays open on the
-pending list with its best figure and cause (see Open below).
+This is release 1.1 of the block. The sign-off command ends **SIGNOFF PASS**
+on run R18: every one of its checks passes. The block is nevertheless **not
+signed off as a whole**. Two of the project's own checks fail on R18:
+electromigration, where three six-cut VDD rail stacks in the vertical channel
+carry 107.7% to 118.6% of their share at 1.25 times the peak-workload power
+while every other strap, via and rail is within it, and the port-wire check,
+where the core_clk pin's buffer stands 34.4 um from the pin against the
+check's 30 um. The new grid is the fourth attempt at the electromigration
+target and stays on the pending list with its figures and cause (see Open
+below).
 
-![routed layout, run R14](runs/r14_layout.png)
+![routed layout, run R18](runs/r18_layout.png)
 
-The picture is run R14 (runs/r12_r13_closure.rst): the three macro strips with
-their pin edges facing the two logic bands, the front end in the west column
-beside the sample pins, the host port beside the east pins, and the vertical
-channel between the middle strip's macro columns kept free of logic.
+The picture is run R18 (runs/r16_r18_release.rst): the three macro strips
+with their pin edges facing the two logic bands, the front end in the west
+column beside the sample pins, the host port beside the east pins, the
+vertical channel between the middle strip's macro columns kept free of logic,
+and the two TopMetal1 lanes of each net along the north and south edges.
 
 ## Status
 
-Release 1.0 rests on run R14: `make gds handoff` and then `make signoff` in a
-clean clone of commit d5dee74 and an empty build folder, the flow at 4
-threads and its sign-off at 8. The release commit differs from d5dee74 in
-documents, run records, runs/signoff.csv and the pending list, the probe
-target for the rtl check (flow/scripts/synth_database.tcl,
-`make synth-netlist-db`, which no stage of the flow uses), and -k on the
-project's checks in `make signoff`; every stage of the flow hashes the same
-inputs. Its sign-off, recorded in runs/signoff.csv, ends **SIGNOFF PASS**: 29 checks pass, among them setup, hold, slew and capacitance,
-clocks, the RTL-to-netlist check, equivalence, gatesim, DRC, LVS, antenna,
-coverage, mutants, power and IR, and frozen, rebuilt, levels, faults and record
-have nothing to judge. Of the project's own checks, the four-state
-simulation, the scan shift through all eight chains and the read-back of the
-hand-off views pass, electromigration fails (pending), and the TopMetal2
-check, which make skipped after the failing check-em, was run by hand on
-R14's GDS and passes. `make signoff` therefore exits with an error.
-`signoff run --release` then ran on R14's database at commit 28d71e0, which
-commits R14's record: **SIGNOFF PASS**, 30 checks passing, record among them
-(runs/r12_r13_closure.rst, section Release run). The release commit
-differs from 28d71e0 only in documents and run records.
+Release 1.1 rests on run R18: `make signoff THREADS=12` in a clean clone of
+commit ea91942 and an empty build folder. Its sign-off, recorded in
+runs/signoff.csv, ends **SIGNOFF PASS**: 29 checks pass, among them setup,
+hold, slew and capacitance, clocks, the RTL-to-netlist check, equivalence,
+gatesim, DRC, LVS, routing, antenna, coverage, mutants, power and IR, and
+frozen, rebuilt, levels, faults and record have nothing to judge. Of the
+project's own checks, the four-state simulation, the scan shift through all
+eight chains, the TopMetal2 check and the read-back of the hand-off views
+pass; electromigration and the port-wire check fail (runs/r18_checks.txt,
+runs/r18_peak_em.txt), so `make signoff` exits with an error.
+`signoff run --release` was not run on R18.
 
-Run R13 is the same commit built a second time in another clean clone (flow at
-4 threads, sign-off at 6). Its placed, tree and routed databases are identical
-to R14's; its post-route rounds took a different course, as the router does
-not repeat itself at several threads, and ended with every figure met as
-well. Its sign-off also ends SIGNOFF PASS (29 checks, record not compared),
-with setup +0.0498 ns, hold +0.0242 ns and
-72.30 mW, and its electromigration check fails at the same places (VSS
-151.6%, VDD 109.3%, TopVia1 107.4%).
+Runs R16 and R17 built the same design on the way (runs/r16_r18_release.rst).
+R16 lost setup in its repair rounds to one-drive buffers on long nets. R17
+converged, but sign-off's LVS and DRC on a GDS of R16's layout found the
+edge arrays of two straps shorting VDD to VSS under the other net's feed pin,
+so R17 was stopped before its sign-off. R18 carries the fixes of both.
 
-Run R15 is `make signoff` at the release commit itself (817c5b3; later
-commits change only documents and run records), in a clean clone and an
-empty build folder at 10 threads. Its sign-off ends SIGNOFF PASS as well
-(29 checks), with setup +0.1123 ns, hold +0.0205 ns and 72.30 mW; its
-project checks, run with -k, pass but for electromigration (VSS 151.6%, VDD
-110.1%, TopVia1 107.4%), check-tm2 among them (runs/r12_r13_closure.rst,
-section Run R15).
-
-What changed since R9, the run of the previous landing of this release:
-- The host decoder's state register keeps its encoding in synthesis
-  (fsm_encoding = "none"). With all three state machines recoded, sign-off's
-  rtl check could not pair the netlist's registers (R7 to R9); probes on the
-  synthesized netlists (F0 to F3) found that keeping the decoder's encoding,
-  or the packetizer's, lets it pass. No behaviour changes.
-- The post-route repair runs up to five rounds on sign-off's parasitics; a
-  round where timing is met only mends slew and capacitance, and a round with
-  nothing to repair writes the database unchanged. On R11 the third and last
-  round had broken both electrical limits; test E3 mended R11's database in
-  one such round.
-- The floorplan puts a soft placement blockage over each channel between two
-  macros, and rail via stacks in those channels keep their six cuts: the new
-  netlist's first layouts (R13a to R13c) overflowed global routing at the
-  mouths of the vertical channel.
+What changed since release 1.0 (runs R14 and R15):
+- Every TopMetal1 strap of the grid is joined to a feed of its own net at both
+  ends. Each edge has a TopMetal1 lane of each net along its full width; the
+  outer net's straps pass under the inner lane on Metal5 jumpers, and the
+  outer lane passes under the inner net's feed pins on Metal5. The feed pins
+  keep their x positions; the outer net's pins now end at their own lane
+  (doc/grid.rst). The split of R14's worst items that led to it is in
+  runs/r14_em_split.txt (scripts/em_split.py).
+- Rail via stacks are widened only where the flow's own grid analysis at the
+  tree loads them above 60% of their six-cut share; the unfed-strap rule and
+  the rule-based clock widening are gone. On channel rails that the analysis
+  loads above 60%, one clock cell stands across the channel.
+- A post-route repair round routes again only the nets it touched, with a
+  full reroute as the fallback (the log names which ran), and delays single
+  capturing registers as useful skew. Its electrical repair leaves out
+  buf_1, buf_2 and the delay cells, which R16 and R17 showed to be placed on
+  long nets that a round reads without wires.
+- Each clock and reset pin drives one buffer beside the pin
+  (`make port-wires`, runs/r18_checks.txt), and cells that drive nothing
+  are removed after the tree and before each repair round.
 
 ## Targets and results
 
 Figures name their run; runs/index.rst lists the runs and runs/*.rst record
-them. R14's figures come from its sign-off (build/signoff/cleobury_rla of the
-run), `make checks`, `make handoff-readback` and the clock report on its
-final database (runs/r14_clock_tree.txt).
+them. R18's figures come from its sign-off (build/signoff/cleobury_rla of the
+run), `make checks`, `make handoff-readback`, `make port-wires` and the clock
+report on its final database (runs/r18_clock_tree.txt).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, func | 8.474 ns, slack >= 0 | +0.0588 ns (+2.960 ns in shift) | R14 |
-| Hold, every corner and mode | >= 0 | passes, worst +0.0246 ns at fast | R14 |
-| Clock pins, latency, port skew | sign-off's clock limits, clock-pin slew <= 150 ps | passes (core_clk skew 1.629 ns, port skew 1.129 ns, clock slew 104 ps) | R14 |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | passes in both modes at every corner | R14 |
-| SRAM clock ahead of its read registers | 0.5 to 1.0 ns | 0.518 to 0.871 ns at slow on the routed layout (runs/r14_clock_tree.txt) | R14 |
-| Throughput figure fit_samples_per_kcycle | >= 941 | 943 (sustained workload bench) | R14 |
-| Marker latency | <= 21 cycles | 15 cycles (CORDIC_STAGES + 5) on every ramp of every bench run | R14 bench |
-| Planned size | about 31,000 cells, corrected at the first synthesis to about 36,700 logic cells at CORDIC_STAGES = 10; limit 62,000 | 36,306 logic cells at synthesis (45,351 with buffers); 52,827 placed cells, 873,902 um2 of cells after the tree, repair and decap | R14 |
-| Outline, fixed at RTL freeze | 2,273.36 x 1,420.85 um (3,230,104 um2) | 2,273.36 x 1,420.85 um; 65.2% of the core used | R14 |
-| Power at the peak workload | back-to-back ramps, transform running, every SRAM active | 72.27 mW at typical over 16.3 to 119.9 us of the workload run (the peak window), 20.75 mW of it in the clock network and 27.91 mW in the SRAMs | R14 |
-| Static IR drop at the peak-workload power | <= 1.6% (2% at 1.25 x) | 0.42% VDD, 0.67% VSS at 72.27 mW (0.52% and 0.84% at 1.25 x) | R14 |
-| Electromigration at 1.25 x peak power | < 70% of the LEF limit | Via1 to Via4 rail stacks at 109.7% (VDD) and 151.5% (VSS), the VSS TopVia1 array under the north-west feed at 107.4%; rails and straps pass | R14, check-em |
-| Coverage of lines and branches | >= 90% | 98.9% of lines, 98.3% of branches | R14 |
-| Mutants | 26 of 30 and 14 of 20 caught | passed (93.3% and 95.0%), three survivors explained in runs/r1_signoff.rst | R14 |
-| Equivalence, synthesized against final netlist | proved | passes | R14 |
-| RTL against final netlist | proved, random cycles where the proof is incomplete | passes; 48 of 22,364 compare points rest on random cycles | R14 |
-| LVS | clean | passes (the SRAMs as the kit's black boxes) | R14 |
-| DRC | clean | 0 violations (the SRAMs as the kit's black boxes) | R14 |
-| Antenna | clean | passes | R14 |
-| No TopMetal2 shape | none | none (check-tm2, run by hand on R14's GDS, see below) | R14 |
-| Scan chains | 8, core chains within 10% | 857 or 858 flops on chains 0 to 6, 645 on chain 7; every chain shifts (check-scan) | R14 |
-| Hand-off views read back | no warning, every net annotated | passes in both modes at every corner (runs/handoff_readback.txt) | R14 |
+| Setup, slow corner, func | 8.474 ns, slack >= 0 | +0.1687 ns (+3.017 ns in shift) | R18 |
+| Hold, every corner and mode | >= 0 | passes, worst +0.0107 ns at fast | R18 |
+| Clock pins, latency, port skew | sign-off's clock limits, clock-pin slew <= 150 ps | passes (core_clk skew 1.670 ns, port skew 1.131 ns, clock slew 96 ps) | R18 |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | passes in both modes at every corner | R18 |
+| SRAM clock ahead of its read registers | 0.5 to 1.0 ns | 0.554 to 0.863 ns at slow on the routed layout (runs/r18_clock_tree.txt) | R18 |
+| Throughput figure fit_samples_per_kcycle | >= 941 | 943 (sustained workload bench) | R18 |
+| Marker latency | <= 21 cycles | 15 cycles (CORDIC_STAGES + 5) on every ramp of every bench run | R18 bench |
+| Planned size | about 31,000 cells, corrected at the first synthesis to about 36,700 logic cells at CORDIC_STAGES = 10; limit 62,000 | 36,306 logic cells at synthesis (45,351 with buffers); 52,686 placed cells, 872,289 um2 of cells after the tree, repair and decap | R18 |
+| Outline, fixed at RTL freeze | 2,273.36 x 1,420.85 um (3,230,104 um2) | 2,273.36 x 1,420.85 um; 65.1% of the core used | R18 |
+| Power at the peak workload | back-to-back ramps, transform running, every SRAM active | 72.42 mW at typical over 16.3 to 119.9 us of the workload run (the peak window), 20.86 mW of it in the clock network and 27.91 mW in the SRAMs | R18 |
+| Static IR drop at the peak-workload power | <= 1.6% (2% at 1.25 x) | 0.32% VDD, 0.34% VSS at 72.42 mW (0.40% and 0.43% at 1.25 x); R14 had 0.42% and 0.67% | R18 |
+| Electromigration at 1.25 x peak power | < 70% of the LEF limit | every VSS item within its share (worst a nine-cut rail stack at 92.9%, the north-west TopVia1 array at 50.5%); three six-cut VDD rail stacks in the vertical channel over it, at 118.6%, 112.7% and 107.7%; straps, lanes and jumpers pass (Metal5 at 53.6%, TopVia1 at 57.0%) (runs/r18_peak_em.txt) | R18, check-em |
+| Coverage of lines and branches | >= 90% | 98.9% of lines, 98.3% of branches | R18 |
+| Mutants | 26 of 30 and 14 of 20 caught | passed (93.3% and 95.0%), three survivors explained in runs/r1_signoff.rst | R18 |
+| Equivalence, synthesized against final netlist | proved | passes | R18 |
+| RTL against final netlist | proved, random cycles where the proof is incomplete | passes | R18 |
+| LVS | clean | passes (the SRAMs as the kit's black boxes) | R18 |
+| DRC | clean | 0 violations (the SRAMs as the kit's black boxes) | R18 |
+| Antenna | clean | passes | R18 |
+| No TopMetal2 shape | none | none (check-tm2 on R18's GDS) | R18 |
+| Scan chains | 8, core chains within 10% | 857 or 858 flops on chains 0 to 6, 645 on chain 7; every chain shifts (check-scan) | R18 |
+| Hand-off views read back | no warning, every net annotated | passes in both modes at every corner; 36 nets without loads, the unread SRAM data bits (runs/r18_checks.txt) | R18 |
 
 Open, each with its best figure and cause (signoff/pending holds the first):
-- Electromigration (the project's own check): at 1.25 times the peak-window
-  power the Via1 to Via4 rail stacks reach 151.5% of their share (VSS, 6 cuts,
-  x = 815.16 on the core's south rail beside the south VSS feed at a third of
-  the width) and 109.7% (VDD, 6 cuts, at (1,205.16, 910.98) in the vertical
-  channel), and the VSS TopVia1 array under the north-west feed 107.4%. R5's,
-  R7's and R9's grids each missed it with a different reinforcement (414%,
-  160%, 154% at the worst VSS stack); R14 keeps R9's grid, except that the
-  channel's stacks keep six cuts. What is left comes from the feed topology:
-  the VSS strap nearest the south feed at a third of the width can't be joined
-  at the south past the end of the VDD collector, the six VSS straps west of
-  the north-west feed are under no collector of their net, and the channel's
-  stacks can't be widened without overflowing global routing (doc/grid.rst).
-- The post-route rounds do not repeat between two runs of one commit: the
-  detailed router's track assignment differs at several threads, so R13 and
-  R14 took different rounds to the same verdict of the flow. Each round still
-  routes every signal wire again, which moves the worst slack by up to about
-  0.06 ns; on R12 (release 1.0's former netlist) that left a new setup miss
-  in each of its third and fourth rounds. A round that routes only the nets it
-  touched and delays the clock of a single capturing register closed such a
-  miss in test E5 (branch eco-incremental), but has not run in a full flow.
-- check-tm2 did not run inside R14's `make signoff` (make stopped the checks
-  target at the failing check-em); it was run by hand on R14's GDS and
-  passes. The Makefile now runs every check with -k, and check-tm2 passes
-  inside R15's `make signoff`.
-- Setup closes with +0.0588 ns at slow, and it rests on the flow's platform
+- Electromigration (the project's own check), fourth attempt: at 1.25 times
+  the peak-window power three six-cut VDD rail stacks at x = 1,205.16 in the
+  vertical channel carry 118.6%, 112.7% and 107.7% of their share (R14:
+  109.7% there, and 151.5% on VSS elsewhere). Every other item passes: VSS
+  at 92.9% at worst, the north-west TopVia1 array at 50.5% (R14 107.4%), the
+  new lanes and jumpers at 57% at most, and the drop at 0.40% and 0.43%
+  against 2%. The cause is local: each VDD rail in that channel has one
+  stack, which the clock trunk loads with three buf_8 cells, and the
+  tree-stage analysis, at a nominal activity, read those stacks at 87% at
+  most. R5, R7 and R9 missed the target with reinforcement round unfed
+  straps; R18's grid feeds every strap at both ends and met it everywhere
+  but there. A global-route probe on R18's tree with all 96 channel VDD
+  stacks at nine cuts (which takes 118.6% to about 79%) routed without
+  overflow; that change has not been through a full run.
+- The port-wire check (`make port-wires`): core_clk, host_clk, core_rst_n
+  and host_rst_n each drive one buffer beside the pin, at 34.4, 21.9, 25.2
+  and 25.0 um, but the check asks for 30 um and fails on core_clk, whose
+  buffer the tree's rail spreading placed at the nearest site with room. On
+  R14 the wires were 899, 389, 1,307 and 25 um.
+- The post-route rounds do not repeat exactly between runs, since the
+  detailed router's track assignment differs at several threads. They now
+  route only the nets they touch (R18: one repair round, 460 nets, 438 s),
+  with a full reroute only as the fallback; the fallback did not run on R18.
+  A round still reads the nets that it makes without wires until the next
+  round: R16 and R17 lost 0.8 and 2.2 ns in their first rounds to buffers
+  that the repair put on long nets, and the repair now leaves out buf_1,
+  buf_2 and the delay cells.
+- Setup closes with +0.1687 ns at slow, and it rests on the flow's platform
   Liberty (revision 0.1.3); the kit's newer standard-cell Liberty (0.1.4) read
   setup 0.55 ns worse on R7's views (doc/integration.rst), and was not read on
-  R14's.
+  R18's.
 - Surviving mutants, each explained in runs/r1_signoff.rst: two in the
   solve-matrix generator that change no output, and one synchronizer stage
   without reset whose stale value lasts under one host cycle while the logic
   behind it is in reset.
-- Found while reading the results, not yet acted on: one clock-tree buffer
-  drives nothing on R14 (delaybuf_35_core_clk; R9 had three); the core_clk and
-  core_rst_n pins reach their first buffer over about 850 and 1,400 um of
-  wire (R7, not read again); the rtl check's register pairing fails with all
-  three state machines recoded (probes F0 and F1), a weakness of the check's
-  pairing or of this netlist that was not found.
+- The read-back of the hand-off views counts 36 nets without loads, bits 23
+  to 31 of the read data of the four ramp-phase SRAMs, which nothing reads.
+  They stay: they are macro outputs, and a written netlist names them anyway
+  (runs/r14_tidy.txt). The clock buffer that drove nothing on R14 is removed
+  by the flow (runs/r18_checks.txt).
+- The rtl check's register pairing fails with all three state machines
+  recoded (probes F0 and F1), a weakness of the check's pairing or of this
+  netlist that was not found.
 
 Closed:
 - Specification (doc/interface.rst, doc/plan.rst), design review table
@@ -166,20 +162,18 @@ Closed:
 - Clock distribution planned from the floorplan (runs/r6_r7_closure.rst):
   every clock item of sign-off passes, the clock cells stand off the macro
   strips and are spread over the rails, and every SRAM clock leads its read
-  registers by 0.5 to 1.0 ns (R14).
-- Power, drop and electromigration judged over the peak-workload window
-  (doc/plan.rst, section Power grid); grid reinforced where the load sits
-  (doc/grid.rst).
+  registers by 0.5 to 1.0 ns (R18).
+- The grid: every strap fed at both ends, the drop at 0.4% at 1.25 times the
+  peak-workload power, and every rail stack, strap and array outside the
+  vertical channel within its share (doc/grid.rst).
 - Hand-off views (GDS, abstract LEF, Liberty per corner, netlist, SPEF per
   corner, SDC per mode) written by `make handoff` and read back by
-  `make handoff-readback` (runs/handoff_readback.txt); integration notes in
-  doc/integration.rst.
+  `make handoff-readback`; integration notes in doc/integration.rst.
 - Setup, hold, slew and capacitance in both modes at every corner, and the
-  RTL-to-netlist check, on R14's sign-off (runs/r12_r13_closure.rst).
-- Up to the routed database, a run repeats exactly: R13 and R14, and R12 and
-  R9, have identical placed, tree and routed databases; R8 rebuilt R7's
-  commit from an empty folder and its sign-off equals R7's in every figure
-  read.
+  RTL-to-netlist check, on R18's sign-off (runs/r16_r18_release.rst).
+- Post-route repair rounds route only the nets they touch: R18 converged in
+  one repair round (460 nets rerouted, 438 s), where R14 needed two full
+  reroutes of 33 and 25 minutes.
 - With one level, flat timing across a hierarchy does not apply.
 
 ## Building and testing
@@ -203,13 +197,18 @@ is a site wider than the frozen outline.
 `make signoff` builds the design from a clean checkout to GDS in build/flow/,
 writes the hand-off views, runs the full sign-off with `--record`, the
 project's own checks (`make -k checks`, so that each runs when another fails) and
-the read-back of the hand-off views.
-Run R14 took about three hours (flow to the hand-off views 1 h 53 min at 4
-threads beside another run, sign-off and the project's checks about an hour at
-8 threads, the DRC decks most of it). Other targets: `make place`,
+the read-back of the hand-off views, and `make port-wires`.
+Run R18 took 1 h 41 min on an otherwise idle machine at 12 threads: the flow
+to the GDS 42 min (synthesis 1 min, placement 3 min, clock tree 8 min, global
+route 5 min, detailed route 8 min 27 s, the repair rounds 9 min with their
+sign-off timing runs, of which the one repair round took 7 min 18 s), the
+hand-off views 1 min 38 s, the sign-off 55 min (DRC 3,287 s of it, the other
+checks under 14 min), and the project's checks, read-back and port wires
+3 min. Other targets: `make place`,
 `make route`, `make eco` (up to five repair rounds on sign-off's parasitics),
 `make gds` (routed GDS and layout picture), `make handoff`, `make checks`,
-`make checks-bad`, `make handoff-readback` and `make handoff-readback-bad`.
+`make checks-bad`, `make handoff-readback`, `make handoff-readback-bad` and
+`make port-wires`.
 `make synth-netlist-db` reads the synthesized netlist into a database for a
 quick `signoff run --only rtl -D stage=1_synth_netlist` (a probe, not a flow
 stage). FLOW_BUILD moves the flow's folder, HANDOFF_DIR the views and SIGNOFF_OUT the
