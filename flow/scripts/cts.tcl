@@ -667,6 +667,19 @@ optimize_mirroring
 check_placement -verbose
 widen_loaded_stacks 0.6 12 9
 
+# in the channel between the macro columns each vdd rail has one via stack, which the clock trunk's
+# buffers load: on run R17 four of them stood at 104% to 123% of their six-cut share at the peak
+# workload, with three buffers each, though the analysis read them below it; with every such stack
+# at nine cuts, run R18's tree routed globally without overflow
+set channel_vdd {}
+foreach stack [rail_stacks] {
+  lassign $stack net_name x y
+  if {$net_name eq "VDD" && [between_macros $x $y]} {
+    lappend channel_vdd $stack
+  }
+}
+puts "vdd rail via stacks in channels between macros widened to 9 cuts: [llength $channel_vdd], [widen_rail_stacks $channel_vdd 9] arrays"
+
 # tree report at the slow corner, latest arrivals, and the fast corner, earliest
 estimate_parasitics -placement
 set report [open $flow_build/reports/clock_tree.txt w]
