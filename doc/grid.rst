@@ -10,7 +10,7 @@ the feed pins. Every TopMetal1 strap is joined to a feed of its own net at its
 north end and at its south end. The grid is built by flow/scripts/grid.tcl
 (from flow/scripts/pdn.tcl), and its local reinforcement after the clock tree
 by flow/scripts/cts.tcl. The tables give it as built in the layout of run
-R18, with coordinates in um from the die's south-west corner.
+R19, with coordinates in um from the die's south-west corner.
 
 Layers
 ------
@@ -124,7 +124,7 @@ The sizes follow from the currents at 1.25 times the peak-workload power and
 70% of the technology LEF's DCCURRENTDENSITY: 10.5 mA per um of TopMetal1,
 1.4 mA per um of Metal5, 0.173 mA per TopVia1 cut (0.42 x 0.42 um) and
 0.0101 mA per Via1 to Via4 cut (0.19 x 0.19 um). A feed pin carried at most
-27.0 mA on R14 and 19.9 mA on run R18. A lane carries at most the current
+27.0 mA on R14 and 19.9 mA on run R19. A lane carries at most the current
 of the pins on its edge that reach it, and at any point less than its largest
 pin, because each pin's current divides both ways.
 
@@ -172,21 +172,22 @@ pin, because each pin's current divides both ways.
 Vias
 ----
 
-.. list-table:: Via arrays of run R18, counted by scripts/grid_counts.py
+.. list-table:: Via arrays of run R19, counted by scripts/grid_counts.py
    :header-rows: 1
 
    * - Array
      - VDD
      - VSS
    * - rail stack, Via1 to Via4 arrays of 1 x 6 cuts, TopVia1 array of 1 x 5
-     - 3,546
+     - 3,450
      - 3,546
    * - rail stack widened where the tree-stage analysis loads it above 60%,
        Via1 to Via4 arrays of 1 x 12 cuts
      - 357
      - 377
-   * - the same within 50 um of a macro, 1 x 9 cuts
-     - 174
+   * - the same within 50 um of a macro, and every VDD stack in a channel
+       between macros, 1 x 9 cuts
+     - 270
      - 211
    * - Metal5 logic strap and TopMetal1 strap, TopVia1 array of 1 x 5
      - 247
@@ -216,14 +217,18 @@ peak workload, and its ranking differs from the workload's. On R14's tree, the
 stacks it loaded above 60% of the six-cut share at 1.25 times the power took
 in 41 of the 43 stacks that sign-off's workload put above 85%. Every stack
 above 60% gets 12 cuts a level, or 9 within 50 um of a macro. Stacks in a
-channel between two macros keep six cuts, since wider stacks there overflowed
-global routing at the channel's mouths (runs R9a, R10 and R13's first tries).
-There the tree instead spreads its cells: on each channel rail whose stack the
+channel between two macros are left to the next two rules, since wider stacks
+there overflowed global routing at the channel's mouths (runs R9a, R10 and
+R13's first tries, with every stack beside a clock cell widened). There the tree instead spreads its cells: on each channel rail whose stack the
 analysis loads above 60%, only one clock cell stands across the whole channel,
 because in the channel between the middle strip's macro columns each VDD rail
-has a single stack. On R18 the analysis flagged 34 such rails, 368 clock cells
+has a single stack. On R19 the analysis flagged 34 such rails, 368 clock cells
 moved, and it then found none of the 265 channel stacks above its share (the
-most loaded at 87%).
+most loaded at 87%). The analysis misjudged those stacks all the same: on run
+R18 three six-cut VDD stacks of that channel stood at 107.7% to 118.6% at the
+peak workload, each under three clock buffers of the trunk. So every VDD stack
+in a channel between macros now has nine cuts (96 stacks); a global-route
+probe on R18's tree with them routed without overflow, and run R19 did too.
 
 Drop and electromigration
 -------------------------
@@ -232,20 +237,20 @@ Static IR drop must stay at or below 2% per net, and every strap and via below
 70% of the technology LEF's DCCURRENTDENSITY, both at 1.25 times the
 peak-workload power. Cut layers are read per um2 of cut area. The power is
 taken over the peak window of the Cleobury-RLA design plan (section Power
-grid): 72.42 mW at the typical corner on run R18, 60.4 mA per net. A share is the fraction of
+grid): 72.44 mW at the typical corner on run R19, 60.4 mA per net. A share is the fraction of
 the 70% limit that is used, so a share above 100% fails.
 
-.. list-table:: Drop and worst item of each layer at the peak window, run R14 against run R18
+.. list-table:: Drop and worst item of each layer at the peak window, run R14 against run R19
    :header-rows: 1
 
    * - Figure
      - VDD, R14
-     - VDD, R18
+     - VDD, R19
      - VSS, R14
-     - VSS, R18
+     - VSS, R19
    * - drop at 1.25 times the power, limit 2%
      - 0.52%
-     - 0.40%
+     - 0.39%
      - 0.84%
      - 0.43%
    * - Metal1 rail
@@ -255,14 +260,19 @@ the 70% limit that is used, so a share above 100% fails.
      - 39.0%
    * - Via1 to Via4 rail stack
      - 109.7%, 6 cuts, (1,205.16, 910.98)
-     - 118.6%, 6 cuts, (1,205.16, 820.26)
+     - 87.8%, 9 cuts, (425.16, 933.66)
      - 151.5%, 6 cuts, (815.16, 22.68)
-     - 92.9%, 9 cuts, (755.16, 158.76)
+     - 93.0%, 9 cuts, (755.16, 158.76)
    * - rail stacks over their share
      - 7
-     - 3
+     - 0
      - 39
      - 0
+   * - Via4 array at an SRAM's Metal4 pin, 10 x 6 cuts
+     - under the rail stack's 109.7%, not read
+     - 104.9% at (728.67, 55.68), twiddle table
+     - under the rail stack's 151.5%, not read
+     - below 93.0%, the worst VSS Via4 item (a rail stack)
    * - Metal4 at an SRAM's Via4 array
      - 25.4%
      - 24.2%
@@ -290,18 +300,17 @@ the 70% limit that is used, so a share above 100% fails.
      - 19.9 mA (north, 1/6)
 
 The figures come from scripts/check_em.py on each run's sign-off results
-(runs/r14_peak_em.txt, runs/r18_peak_em.txt); the counts of stacks over their
+(runs/r14_peak_em.txt, runs/r19_peak_em.txt); the counts of stacks over their
 share from the same currents. With every strap fed at both ends, no stack
 carries current for straps that lack a feed, and the north-west VSS feed
-carries 26% of its net where it carried 36%. What is left over its share is
-local load: the three VDD stacks at x = 1,205.16 stand in the vertical channel
-between the middle strip's macro columns, where each VDD rail has a single
-stack and carries three clock buffers of the trunk (0.052 to 0.058 mA at the
-workload power against the 0.0485 mA that six cuts allow). The tree-stage
-analysis, at its nominal activity, read those stacks at 87% at most, so it
-neither widened them nor flagged their rails for spreading. A global-route
-probe on R18's tree with all 96 channel VDD stacks at nine cuts routed without
-overflow. Figures over an SRAM rest on the macros' abstract models: their
+carries 26% of its net where it carried 36%. Every rail stack, strap, lane,
+jumper and TopVia1 array is within its share. One item is not: the Via4 array
+between the twiddle table's Metal4 VDD pin at x = 728.67 and its Metal5 strap,
+beside the south VDD feed at 744.79, at 0.636 mA (104.9%). Its current comes
+from the macro's abstract, which the analysis joins across all of the macro's
+pins, so current that reaches the pins nearest the feed can cross the macro
+to its other pins. On R18 the same array was already there, behind the
+channel stacks that the report named as the worst Via4 items. Figures over an SRAM rest on the macros' abstract models: their
 power comes from the kit's Liberty at the typical corner and reaches the grid
 at the Metal4 pins of their LEF abstracts, so the Via4 arrays and the straps
 over a macro are estimates and the drop inside a macro is not seen. The grid

@@ -9,9 +9,10 @@ the host clock. Its behaviour at the ports is specified in the Cleobury-RLA
 interface specification, and its implementation in the Cleobury-RLA design
 plan.
 
-Figures name the run that produced them. Run R18 is `make signoff` from an
-empty folder at commit ea91942 and is the database of release 1.1; its grid
-feeds every strap at both ends. Run R14 (commit d5dee74) was the database of
+Figures name the run that produced them. Run R19 is `make signoff` from an
+empty folder at commit f587702 and is the database of release 1.1; its grid
+feeds every strap at both ends. Run R18 (commit ea91942) is the same design
+with six-cut VDD stacks in the vertical channel. Run R14 (commit d5dee74) was the database of
 release 1.0, with the same RTL and an earlier grid. Its RTL is that of commit
 e5f4f87 with the host decoder's state encoding kept in synthesis; its
 floorplan keeps the channels between macros free of logic. Figures still
@@ -424,15 +425,15 @@ grid up to the feed points adds to it, so the chip's IR budget must leave that
      - 27.91 mW
      - 60.2 mA, 75.3 mA at 1.25 times
    * - peak window of the sustained run
-     - R18
-     - 72.42 mW
+     - R19
+     - 72.44 mW
      - 27.91 mW
      - 60.4 mA, 75.4 mA at 1.25 times
 
 The peak window is defined in the Cleobury-RLA design plan, section Power
 grid. The SRAM share comes from the kit's Liberty models and is an estimate.
-Run R18 gives a static drop of 0.32% on VDD and 0.34% on VSS at the peak-window
-power, 0.40% and 0.43% at 1.25 times it (R14: 0.52% and 0.84%).
+Run R19 gives a static drop of 0.32% on VDD and 0.34% on VSS at the peak-window
+power, 0.39% and 0.43% at 1.25 times it (R14: 0.52% and 0.84%).
 
 Hand-off views
 --------------
@@ -492,19 +493,20 @@ runs/handoff_readback.txt.
 Sign-off status
 ---------------
 
-Run R18's sign-off ends SIGNOFF PASS: every check of the sign-off command
-passes, setup (+0.1687 ns at slow), hold, slew and capacitance, the
+Run R19's sign-off ends SIGNOFF PASS: every check of the sign-off command
+passes, setup (+0.1970 ns at slow), hold, slew and capacitance, the
 RTL-to-netlist check, DRC and LVS among them. Two of the project's own checks
 fail and stay open (README, section Status).
 
-.. list-table:: Open items at run R18
+.. list-table:: Open items at run R19
    :header-rows: 1
 
    * - Item
      - Figure
    * - electromigration (the project's own check)
-     - three VDD rail stacks in the vertical channel at 118.6%, 112.7% and
-       107.7% of their share at 1.25 times the peak-window power
+     - one Via4 array at the twiddle table's Metal4 VDD pin at 104.9% of its
+       share at 1.25 times the peak-window power, an estimate on the macro's
+       abstract
    * - port wires (the project's own check)
      - core_clk's pin buffer 34.4 um from the pin, against 30 um
 

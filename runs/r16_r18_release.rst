@@ -1,4 +1,4 @@
-Runs R16 to R18: every grid strap fed at both ends
+Runs R16 to R19: every grid strap fed at both ends
 ==================================================
 
 Release 1.0 (runs R14 and R15) ended SIGNOFF PASS, but electromigration of the
@@ -277,7 +277,11 @@ stands 34.4 um from its pin against the check's 30 um.
      - 0.52% / 0.84%
      - 0.40% / 0.43%
 
-The three stacks over their share each carry three sg13g2_buf_8 of the clock
+The report of check_em.py names the worst item of each layer only. Read
+again after R19, the currents of R18 hold a second item over its share
+behind the stacks: the Via4 array of 10 x 6 cuts between the twiddle table's
+Metal4 VDD pin and its Metal5 strap at (728.67, 55.68), at the same 104.9% as
+on R19 (below). The three stacks over their share each carry three sg13g2_buf_8 of the clock
 trunk (0.015 to 0.023 mA each at the workload power) on the single VDD stack
 of their channel rail. The electromigration target thus stays open after a
 fourth grid: the remaining miss is local clock load in the channel, not the
@@ -288,3 +292,43 @@ What was not done: `signoff run --release` was not run on R18; the hand-off
 views' timing was not compared with R14's beyond the read-back; the clock
 insertion and scan tables of the integration notes stay R14's.
 
+
+Run R19 (commit f587702)
+------------------------
+
+R18's commit with every VDD rail stack in a channel between macros at nine
+cuts (96 stacks), after R18's three channel stacks and the global-route probe
+above. `make signoff THREADS=8` in a clean clone and an empty build folder,
+started 23 min after R18 at low priority and sharing the machine with it: the
+flow to the GDS took 48 min, the sign-off 56 min, and the whole run 1 h 49 min.
+Global routing had no overflow. The routed layout started the repair at
+-0.776 ns; the one repair round (3 gates and 1 register delayed, 467 nets
+routed again incrementally) left setup +0.197 ns, hold +0.016 ns and no
+electrical miss.
+
+Sign-off ends SIGNOFF PASS (29 checks): setup +0.1970 ns at slow in func and
++2.998 ns in shift, hold +0.0161 ns, 52,690 placed cells and 872,443 um2,
+72.44 mW over the peak window, drop 0.340%, core_clk skew 1.637 ns and port
+skew 1.133 ns, DRC 0, LVS, routing and antenna passing; every SRAM clock leads
+its read registers by 0.539 to 0.840 ns at slow (runs/r19_clock_tree.txt).
+The project's checks (runs/r19_checks.txt): the four-state simulation, the
+scan shift, the TopMetal2 check and the read-back pass (36 nets without
+loads); port-wires fails on core_clk at 34.4 um, as on R18.
+
+Electromigration (runs/r19_peak_em.txt): no rail stack is over its share
+(87.8% VDD and 93.0% VSS at worst, both nine-cut stacks), and the channel's
+VDD stacks that R18 had at up to 118.6% are within it. Straps, lanes,
+jumpers and TopVia1 arrays pass as on R18, and the drop is 0.39% and 0.43% at
+1.25 times. One item fails:
+
+::
+
+    FAIL em: VDD Via4 worst via 60 cuts, 0.6364 mA, 0.01061 mA per cut, 104.9% of 0.0101, via4_5_2810_5000_10_6_480_480 at (728.67, 55.68)
+
+It joins the twiddle table's Metal4 VDD pin at its east end to the Metal5
+strap, beside the south VDD feed at x = 744.79. Its current rests on the
+macro's abstract, which the analysis joins across all of the macro's pins,
+so current can cross the macro between its pins. The electromigration target
+thus stays open after the fourth grid with this one item at 104.9%; the next
+step is more Via4 cuts at the pins of that macro beside the feed. R19 is the
+run of release 1.1.
