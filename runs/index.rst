@@ -202,7 +202,8 @@ area without the macros (1,128,218 um2).
      -
      - r8_r9_closure.rst
    * - R10
-     - 9fb18e9 on branch exp-nofsm (824dc61 with -nofsm), 4 threads
+     - an experimental commit outside the repository (824dc61 with -nofsm),
+       4 threads
      - `make signoff` from an empty folder; stopped at global routing
      - -3.309 after the tree (flow's estimate)
      - -46.0
@@ -302,7 +303,7 @@ area without the macros (1,128,218 um2).
      -
      - r12_r13_closure.rst
    * - E4, E5
-     - eco.tcl of branch eco-incremental (700efbf) on R12's database 5_6_eco
+     - an experimental eco.tcl outside the repository on R12's database 5_6_eco
      - one post-route round each, 4 and 3 threads, then sign-off's slack and
        electrical checks; E5 routes only the touched nets again
      - -0.0054 (E4), +0.0136 (E5)

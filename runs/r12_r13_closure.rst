@@ -193,8 +193,9 @@ Tests E4 and E5 on R12's fourth-round start
 
 Both ran one round of a changed eco.tcl on R12's 5_6_eco with the parasitics
 of its sign-off timing run, then `signoff run --only slack,electrical`
-(3 threads). The changes are on branch eco-incremental (commit 700efbf), not
-in the flow of R13:
+(3 threads). The changed eco.tcl was an experiment outside the repository
+(the same change entered the flow later, at commit 787476d), not in the
+flow of R13:
 
 - E4: a register that captures a setup miss, whose own launches have at least
   0.3 ns and whose data pin at least 0.1 ns of hold per buffer, gets its clock

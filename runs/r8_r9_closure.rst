@@ -1,5 +1,5 @@
 Runs R8 and R9: closure of rtl, setup, slew and the rail stacks
-==============================================================
+===============================================================
 
 Run R8 is `make signoff` at commit c4058d2 from an empty folder in a clean
 clone, 8 threads: R7's scripts and RTL, built again without any stage taken
@@ -169,7 +169,7 @@ delay cells on that path. core_clk's skew at slow was 2.178 ns in the tree
 stage's estimate (R7: 1.201 ns). Global routing then stopped with 44
 overflows in the vertical channel (x = 1,145 to 1,282 um), where the
 twelve-cut stacks left GCells without horizontal capacity. Run R10 repeated
-it on a branch (commit 9fb18e9, 4 threads) with the channel stacks at nine
+it on an experimental commit outside the repository (4 threads) with the channel stacks at nine
 cuts: the same tree, and 58 overflows in the same channel. Neither went
 further. The -nofsm layout places the logic differently, and the clock
 distribution of the tree stage (runs/r6_r7_closure.rst) does not yet serve
