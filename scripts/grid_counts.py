@@ -32,8 +32,12 @@ def kind(name):
         return "rail stack, TopVia1 array of 1 x 5"
     if name.startswith("via5_6_5000_1000"):
         return "Metal5 logic strap to TopMetal1 strap, TopVia1 array of 1 x 5"
-    if name.startswith("via5_6_5000_5000"):
-        return "Metal5 SRAM strap to TopMetal1 strap, TopVia1 array of 5 x 5"
+    match = re.match(r"via5_6_5000_(\d+)_(\d+)_(\d+)_", name)
+    if match and int(match.group(1)) > 1000:
+        return f"Metal5 SRAM strap to TopMetal1 strap, TopVia1 array of {match.group(2)} x {match.group(3)}"
+    match = re.match(r"via4_5_2810_\d+_(\d+)_(\d+)_", name)
+    if match:
+        return f"SRAM Metal4 pin to Metal5 strap, Via4 array of {match.group(1)} x {match.group(2)}"
     if name.startswith("via4_5_2810"):
         return "SRAM Metal4 pin to Metal5 strap, Via4 array"
     match = re.match(r"topvia1_(\d+)_(\d+)$", name)

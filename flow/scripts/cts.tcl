@@ -664,6 +664,39 @@ estimate_parasitics -placement
 global_connect
 detailed_placement
 optimize_mirroring
+
+# the cell at each clock and reset pin turns its input towards the pin and stays put from here on:
+# on run R19 core_clk's buffer stood at the core's edge with its input 10.9 um further in, 34.4 um
+# from the pin by wire
+proc face_port {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set loads {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    error "port $port drives [llength $loads] cells, not one"
+  }
+  set iterm [lindex $loads 0]
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] found input_x input_y
+  set cell [$inst getBBox]
+  if {abs([$cell xMin] + [$cell xMax] - $input_x - $pin_x) < abs($input_x - $pin_x)} {
+    lassign [$inst getLocation] x y
+    $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+    $inst setLocation $x $y
+  }
+  $inst setPlacementStatus FIRM
+  puts "port $port: [$inst getName] [$inst getOrient], input [format %.2f [expr {([lindex [$iterm getAvgXY] 1] - $pin_x) / double([$block getDbUnitsPerMicron])}]] um from the pin in x"
+}
+foreach port {core_clk host_clk core_rst_n host_rst_n} {
+  face_port $port
+}
 check_placement -verbose
 widen_loaded_stacks 0.6 12 9
 

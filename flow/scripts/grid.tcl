@@ -24,10 +24,13 @@ add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 
 # srams: metal5 across the metal4 supply pins, dense enough for the via count
 define_pdn_grid -name sram_grid -macro -cells $sram_masters -voltage_domains CORE -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
-# 5 um takes five rows of topvia1 cuts at each topmetal1 strap and ten of via4 at each supply pin,
-# since with three rows the topvia1 arrays next to the north feed points carried 108% of their share
-# at 1.25 times the peak power, and the via4 arrays of the twiddle table next to a south feed 131%
-add_pdn_stripe -grid sram_grid -layer Metal5 -width 5.0 -pitch 20.0 -offset 3.0
+# 7 um takes seven rows of topvia1 cuts at each topmetal1 strap and fourteen of via4 at each supply
+# pin: with 3 um the topvia1 arrays next to the north feed points carried 108% of their share at 1.25
+# times the peak power and the via4 arrays of the twiddle table next to a south feed 131%, and with
+# 5 um one of those via4 arrays still carried 104.9% (run R19); centred 2 um above the macro's edge,
+# the top strap of a north macro keeps 0.84 um from the edge jumpers, as the 5 um strap 3 um above
+# it did
+add_pdn_stripe -grid sram_grid -layer Metal5 -width 7.0 -pitch 20.0 -offset 2.0
 add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
