@@ -10,7 +10,7 @@ the feed pins. Every TopMetal1 strap is joined to a feed of its own net at its
 north end and at its south end. The grid is built by flow/scripts/grid.tcl
 (from flow/scripts/pdn.tcl), and its local reinforcement after the clock tree
 by flow/scripts/cts.tcl. The tables give it as built in the layout of run
-R19, with coordinates in um from the die's south-west corner.
+R20, with coordinates in um from the die's south-west corner.
 
 Layers
 ------
@@ -40,9 +40,9 @@ Layers
    * - Metal5
      - straps over each SRAM
      - horizontal
-     - 5.0 um
+     - 7.0 um
      - 20 um
-     - VSS centred 3 um above the macro's lower edge, VDD 10 um above it
+     - VSS centred 2 um above the macro's lower edge, VDD 10 um above it
    * - TopMetal1
      - straps over logic and macros
      - vertical
@@ -71,10 +71,21 @@ Layers
      -
      - from the die edge into the lane of their net
 
-Over an SRAM, Metal5 is the only free signal layer, so the straps there are
-dense and reach the macro's Metal4 supply pins (VDD!, VDDARRAY! and VSS!).
-Both VDD! and VDDARRAY! are joined to VDD. Over the logic, Metal5 also carries
-signals, so its straps are sparse.
+Over an SRAM, the straps are dense and reach the macro's Metal4 supply pins
+(VDD!, VDDARRAY! and VSS!). Both VDD! and VDDARRAY! are joined to VDD. The
+SRAM straps are 7 um wide, so that each Via4 array at a supply pin has 14 x 6
+cuts. With 5 um straps (10 x 6 cuts), run R19's Via4 array between the
+twiddle table's Metal4 VDD pin at x = 728.67 and its strap, beside the south
+VDD feed, carried 104.9% of its share. A probe on R19's final database,
+regridded with 7 um straps and analysed with R19's workload power per cell,
+put that array at 79.9%; 8 um gave 84.8%, since the wider straps draw more
+of the current. The straps cover 70% of Metal5 over a macro. Metal5 there is
+almost unused by signals: R19's final database has 1,704 um of signal wire on
+Metal5 over the SRAMs, of 559,766 um on Metal5 in all. The straps are centred
+2 um above the macro's lower edge, where the 5 um straps were centred 3 um
+above it. With the 7 um straps at 3 um, the top strap of each north macro
+overlapped the VDD edge jumpers; at 2 um it keeps 0.84 um from them, as
+before. Over the logic, Metal5 also carries signals, so its straps are sparse.
 
 Edge lanes
 ----------
@@ -124,7 +135,7 @@ The sizes follow from the currents at 1.25 times the peak-workload power and
 70% of the technology LEF's DCCURRENTDENSITY: 10.5 mA per um of TopMetal1,
 1.4 mA per um of Metal5, 0.173 mA per TopVia1 cut (0.42 x 0.42 um) and
 0.0101 mA per Via1 to Via4 cut (0.19 x 0.19 um). A feed pin carried at most
-27.0 mA on R14 and 19.9 mA on run R19. A lane carries at most the current
+27.0 mA on R14 and 20.9 mA on run R20. A lane carries at most the current
 of the pins on its edge that reach it, and at any point less than its largest
 pin, because each pin's current divides both ways.
 
@@ -172,32 +183,33 @@ pin, because each pin's current divides both ways.
 Vias
 ----
 
-.. list-table:: Via arrays of run R19, counted by scripts/grid_counts.py
+.. list-table:: Via arrays of run R20, counted by scripts/grid_counts.py
    :header-rows: 1
 
    * - Array
      - VDD
      - VSS
    * - rail stack, Via1 to Via4 arrays of 1 x 6 cuts, TopVia1 array of 1 x 5
-     - 3,450
-     - 3,546
+     - 3,397
+     - 3,502
    * - rail stack widened where the tree-stage analysis loads it above 60%,
        Via1 to Via4 arrays of 1 x 12 cuts
-     - 357
-     - 377
+     - 380
+     - 396
    * - the same within 50 um of a macro, and every VDD stack in a channel
        between macros, 1 x 9 cuts
-     - 270
-     - 211
+     - 300
+     - 236
    * - Metal5 logic strap and TopMetal1 strap, TopVia1 array of 1 x 5
      - 247
      - 276
-   * - Metal5 SRAM strap and TopMetal1 strap, TopVia1 array of 5 x 5
+   * - Metal5 SRAM strap and TopMetal1 strap, TopVia1 array of 7 x 5
      - 888
-     - 962
-   * - SRAM Metal4 pin and Metal5 strap, Via4 array of 10 x 6 or 6 x 6
+     - 935
+   * - SRAM Metal4 pin and Metal5 strap, Via4 array of 14 x 6, or fewer
+       rows where a strap passes a pin's end (11 x 6, 10 x 6, 6 x 6)
      - 4,608
-     - 5,096
+     - 4,956
    * - outer strap end, TopVia1 array of 6 x 17 at the strap
      - 37
      - 37
@@ -222,13 +234,16 @@ there overflowed global routing at the channel's mouths (runs R9a, R10 and
 R13's first tries, with every stack beside a clock cell widened). There the tree instead spreads its cells: on each channel rail whose stack the
 analysis loads above 60%, only one clock cell stands across the whole channel,
 because in the channel between the middle strip's macro columns each VDD rail
-has a single stack. On R19 the analysis flagged 34 such rails, 368 clock cells
-moved, and it then found none of the 265 channel stacks above its share (the
+has a single stack. On R20 the analysis flagged 21 such rails, 366 clock cells
+moved, and it then found none of the 262 channel stacks above its share (the
 most loaded at 87%). The analysis misjudged those stacks all the same: on run
 R18 three six-cut VDD stacks of that channel stood at 107.7% to 118.6% at the
 peak workload, each under three clock buffers of the trunk. So every VDD stack
 in a channel between macros now has nine cuts (96 stacks); a global-route
-probe on R18's tree with them routed without overflow, and run R19 did too.
+probe on R18's tree with them routed without overflow, and runs R19 and R20
+did too. A probe on R19's tree with lower activities (0.1 and 0.05) ranked
+the stacks that the workload loads most no better than 0.2 did, so the
+activity stays.
 
 Drop and electromigration
 -------------------------
@@ -237,80 +252,80 @@ Static IR drop must stay at or below 2% per net, and every strap and via below
 70% of the technology LEF's DCCURRENTDENSITY, both at 1.25 times the
 peak-workload power. Cut layers are read per um2 of cut area. The power is
 taken over the peak window of the Cleobury-RLA design plan (section Power
-grid): 72.44 mW at the typical corner on run R19, 60.4 mA per net. A share is the fraction of
-the 70% limit that is used, so a share above 100% fails.
+grid): 72.75 mW at the typical corner on run R20, 60.6 mA per net. A share is
+the fraction of the 70% limit that is used, so a share above 100% fails.
 
-.. list-table:: Drop and worst item of each layer at the peak window, run R14 against run R19
+.. list-table:: Drop and worst item of each layer at the peak window, run R14 against run R20
    :header-rows: 1
 
    * - Figure
      - VDD, R14
-     - VDD, R19
+     - VDD, R20
      - VSS, R14
-     - VSS, R19
+     - VSS, R20
    * - drop at 1.25 times the power, limit 2%
      - 0.52%
-     - 0.39%
+     - 0.41%
      - 0.84%
-     - 0.43%
+     - 0.46%
    * - Metal1 rail
      - 42.8%
-     - 32.8%
+     - 32.1%
      - 68.1%
-     - 39.0%
+     - 33.6%
    * - Via1 to Via4 rail stack
      - 109.7%, 6 cuts, (1,205.16, 910.98)
-     - 87.8%, 9 cuts, (425.16, 933.66)
+     - 81.6%, 6 cuts, (65.16, 1,024.38)
      - 151.5%, 6 cuts, (815.16, 22.68)
-     - 93.0%, 9 cuts, (755.16, 158.76)
+     - 85.3%, 9 cuts, (755.16, 491.40)
    * - rail stacks over their share
      - 7
      - 0
      - 39
      - 0
-   * - Via4 array at an SRAM's Metal4 pin, 10 x 6 cuts
+   * - Via4 array at an SRAM's Metal4 pin (10 x 6 cuts on R14, 14 x 6 on R20)
      - under the rail stack's 109.7%, not read
-     - 104.9% at (728.67, 55.68), twiddle table
+     - 84.3% at (728.67, 54.68), twiddle table
      - under the rail stack's 151.5%, not read
-     - below 93.0%, the worst VSS Via4 item (a rail stack)
+     - below 85.3%, the worst VSS Via4 item (a rail stack)
    * - Metal4 at an SRAM's Via4 array
      - 25.4%
-     - 24.2%
+     - 26.9%
      - 10.6%
-     - 6.1%
+     - 7.8%
    * - Metal5 (SRAM straps, edge jumpers)
      - 42.7%
-     - 42.3%, edge jumper
+     - 42.3%, SRAM strap
      - 45.0%
-     - 53.6%, edge jumper
+     - 56.7%, edge jumper
    * - TopVia1 array
      - 76.6%
-     - 44.9%, edge jumper
+     - 46.3%, edge jumper
      - 107.4%, north-west feed
-     - 57.0%, edge jumper
+     - 59.5%, edge jumper
    * - TopMetal1 strap or lane
      - 19.7%
-     - 20.2%
+     - 20.1%
      - 25.8%
-     - 12.6%
+     - 13.7%
    * - largest feed pin current, at 1.25 times the power
      - 18.2 mA (north, 1/6)
-     - 18.4 mA (south, 1/3)
+     - 19.1 mA (south, 1/3)
      - 27.0 mA (north, 1/6)
-     - 19.9 mA (north, 1/6)
+     - 20.9 mA (north, 1/6)
 
 The figures come from scripts/check_em.py on each run's sign-off results
-(runs/r14_peak_em.txt, runs/r19_peak_em.txt); the counts of stacks over their
+(runs/r14_peak_em.txt, runs/r20_peak_em.txt); the counts of stacks over their
 share from the same currents. With every strap fed at both ends, no stack
 carries current for straps that lack a feed, and the north-west VSS feed
-carries 26% of its net where it carried 36%. Every rail stack, strap, lane,
-jumper and TopVia1 array is within its share. One item is not: the Via4 array
-between the twiddle table's Metal4 VDD pin at x = 728.67 and its Metal5 strap,
-beside the south VDD feed at 744.79, at 0.636 mA (104.9%). Its current comes
-from the macro's abstract, which the analysis joins across all of the macro's
-pins, so current that reaches the pins nearest the feed can cross the macro
-to its other pins. On R18 the same array was already there, behind the
-channel stacks that the report named as the worst Via4 items. Figures over an SRAM rest on the macros' abstract models: their
+carries 28% of its net where it carried 36%. Every rail stack, strap, lane,
+jumper, TopVia1 array and SRAM Via4 array is within its share. The most
+loaded SRAM item is the Via4 array between the twiddle table's Metal4 VDD pin
+at x = 728.67 and its Metal5 strap, beside the south VDD feed at 744.79, at
+0.716 mA (84.3%). With 5 um straps (run R19) that array carried 0.636 mA
+through 60 cuts (104.9%). Its current comes from the macro's abstract, which
+the analysis joins across all of the macro's pins, so current that reaches the
+pins nearest the feed can cross the macro to its other pins. Figures over an SRAM rest on the macros' abstract models: their
 power comes from the kit's Liberty at the typical corner and reaches the grid
 at the Metal4 pins of their LEF abstracts, so the Via4 arrays and the straps
 over a macro are estimates and the drop inside a macro is not seen. The grid

@@ -9,14 +9,15 @@ the host clock. Its behaviour at the ports is specified in the Cleobury-RLA
 interface specification, and its implementation in the Cleobury-RLA design
 plan.
 
-Figures name the run that produced them. Run R19 is `make signoff` from an
-empty folder at commit f587702 and is the database of release 1.1; its grid
-feeds every strap at both ends. Run R18 (commit ea91942) is the same design
-with six-cut VDD stacks in the vertical channel. Run R14 (commit d5dee74) was the database of
+Figures name the run that produced them. Run R20 is `make signoff` from an
+empty folder at commit 0492b1f and is the database of release 1.1; its grid
+feeds every strap at both ends and has 7 um Metal5 straps over the SRAMs.
+Runs R18 and R19 (commits ea91942 and f587702) are the same design with 5 um
+SRAM straps. Run R14 (commit d5dee74) was the database of
 release 1.0, with the same RTL and an earlier grid. Its RTL is that of commit
 e5f4f87 with the host decoder's state encoding kept in synthesis; its
 floorplan keeps the channels between macros free of logic. Figures still
-named R14, R9 or R7 below were not read again on R18. The power over the
+named R14, R9 or R7 below were not read again on R20. The power over the
 whole sustained run is that of run R5, since the later sign-offs judge the
 peak window only.
 
@@ -425,15 +426,15 @@ grid up to the feed points adds to it, so the chip's IR budget must leave that
      - 27.91 mW
      - 60.2 mA, 75.3 mA at 1.25 times
    * - peak window of the sustained run
-     - R19
-     - 72.44 mW
+     - R20
+     - 72.75 mW
      - 27.91 mW
-     - 60.4 mA, 75.4 mA at 1.25 times
+     - 60.6 mA, 75.8 mA at 1.25 times
 
 The peak window is defined in the Cleobury-RLA design plan, section Power
 grid. The SRAM share comes from the kit's Liberty models and is an estimate.
-Run R19 gives a static drop of 0.32% on VDD and 0.34% on VSS at the peak-window
-power, 0.39% and 0.43% at 1.25 times it (R14: 0.52% and 0.84%).
+Run R20 gives a static drop of 0.33% on VDD and 0.37% on VSS at the peak-window
+power, 0.41% and 0.46% at 1.25 times it (R14: 0.52% and 0.84%).
 
 Hand-off views
 --------------
@@ -493,22 +494,14 @@ runs/handoff_readback.txt.
 Sign-off status
 ---------------
 
-Run R19's sign-off ends SIGNOFF PASS: every check of the sign-off command
-passes, setup (+0.1970 ns at slow), hold, slew and capacitance, the
-RTL-to-netlist check, DRC and LVS among them. Two of the project's own checks
-fail and stay open (README, section Status).
-
-.. list-table:: Open items at run R19
-   :header-rows: 1
-
-   * - Item
-     - Figure
-   * - electromigration (the project's own check)
-     - one Via4 array at the twiddle table's Metal4 VDD pin at 104.9% of its
-       share at 1.25 times the peak-window power, an estimate on the macro's
-       abstract
-   * - port wires (the project's own check)
-     - core_clk's pin buffer 34.4 um from the pin, against 30 um
+Run R20's sign-off ends SIGNOFF PASS: every check of the sign-off command
+passes, setup (+0.1972 ns at slow), hold, slew and capacitance, the
+RTL-to-netlist check, DRC and LVS among them. Every one of the project's own
+checks passes too, electromigration at 1.25 times the peak-window power and
+the wires from the clock and reset pins included, and the pending list is
+empty. On R20's routed layout three SRAMs lead their read registers by less
+than the design plan's 0.5 ns at slow (0.450 to 0.494 ns); their read paths
+keep at least 0.921 ns of setup slack (README, section Targets and results).
 
 Known limits
 ------------

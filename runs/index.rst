@@ -374,9 +374,9 @@ area without the macros (1,128,218 um2).
      - r16_r18_release.rst
    * - R18
      - ea91942 (no edge array under the other net's feed pin, delay cells
-       out of the rounds' electrical repair); release 1.1
+       out of the rounds' electrical repair)
      - `make signoff THREADS=12` from an empty folder in a clean clone:
-       SIGNOFF PASS, recorded in signoff.csv; check-em and port-wires fail
+       SIGNOFF PASS; check-em and port-wires fail
      - +0.1687 (sign-off, func slow)
      - 0
      - +0.0107 at fast, passes in both modes
@@ -386,10 +386,10 @@ area without the macros (1,128,218 um2).
      - r16_r18_release.rst
    * - R19
      - f587702 (every VDD rail stack in a channel between macros at nine
-       cuts); release 1.1
+       cuts)
      - `make signoff THREADS=8` from an empty folder in a clean clone, at low
-       priority beside R18: SIGNOFF PASS, recorded in signoff.csv;
-       check-em (one SRAM Via4 array at 104.9%) and port-wires fail
+       priority beside R18: SIGNOFF PASS; check-em (one SRAM Via4 array at
+       104.9%) and port-wires fail
      - +0.1970 (sign-off, func slow)
      - 0
      - +0.0161 at fast, passes in both modes
@@ -397,8 +397,32 @@ area without the macros (1,128,218 um2).
      - 0 (sign-off)
      - 872,443 with tree, repair and decap
      - r16_r18_release.rst
+   * - R20
+     - 0492b1f (SRAM straps 7 um wide, clock and reset pin cells turned
+       towards their pins); release 1.1
+     - `make signoff THREADS=8` from an empty folder in a clean clone, beside
+       R21: SIGNOFF PASS, recorded in signoff.csv; every project check passes;
+       `signoff run --release` at d778703 on its database: SIGNOFF PASS
+     - +0.1972 (sign-off, func slow)
+     - 0
+     - +0.0306 at fast, passes in both modes
+     - 0
+     - 0 (sign-off)
+     - 872,102 with tree, repair and decap
+     - r20_r21_release.rst
+   * - R21
+     - 0492b1f
+     - `make signoff THREADS=7` from an empty folder in a clean clone, beside
+       R20: SIGNOFF PASS; every project check passes
+     - +0.2020 (sign-off, func slow)
+     - 0
+     - +0.0192 at fast, passes in both modes
+     - 0
+     - 0 (sign-off)
+     - 872,148 with tree, repair and decap
+     - r20_r21_release.rst
 
-signoff.csv holds the figures that `signoff run --record` wrote for run R19.
+signoff.csv holds the figures that `signoff run --record` wrote for run R20.
 r5_clock_tree.txt is the clock-tree report that flow/scripts/cts.tcl writes
 after the tree is built (placement estimates), copied from R5's build folder;
 r7_clock_tree.txt is flow/scripts/clock_report.tcl on R7's routed layout with
@@ -407,10 +431,12 @@ with the parasitics of its last repair round's sign-off timing run (the same
 routing; the final stage adds only fill). r14_clock_tree.txt is the same
 script on R14's final database with the parasitics of R14's own sign-off run,
 at slow and at fast. r7_peak_em.txt, r9_peak_em.txt and r14_peak_em.txt are
-the reports of `make check-em` on R7, R9 and R14, and r18_peak_em.txt and r19_peak_em.txt on R18 and R19.
-r18_clock_tree.txt and r19_clock_tree.txt are clock_report.tcl on R18's and
-R19's final databases with the parasitics of their sign-off runs,
-r18_checks.txt and r19_checks.txt excerpts of their project checks, and r14_em_split.txt the current split of R14's worst grid items
+the reports of `make check-em` on R7, R9 and R14, and r18_peak_em.txt,
+r19_peak_em.txt and r20_peak_em.txt on R18, R19 and R20.
+r18_clock_tree.txt, r19_clock_tree.txt and r20_clock_tree.txt are
+clock_report.tcl on those runs' final databases with the parasitics of their
+sign-off runs, r18_checks.txt, r19_checks.txt and r20_checks.txt excerpts of
+their project checks, and r14_em_split.txt the current split of R14's worst grid items
 (scripts/em_split.py).
 The layout pictures come from flow/scripts/layout_image.py at the end of the
 GDS stage.
