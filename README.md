@@ -28,8 +28,9 @@ and the two TopMetal1 lanes of each net along the north and south edges.
 ## Status
 
 Release 1.1 rests on run R20: `make signoff THREADS=8` in a clean clone of
-commit 0492b1f and an empty build folder, beside run R21. The release commit
-differs from 0492b1f only in documents and run records, so every stage of the
+commit 0492b1f and an empty build folder, beside run R21. The release commits
+(d778703 and the one that carries this README) differ from 0492b1f only in
+documents, run records and the emptied pending list, so every stage of the
 flow hashes the same inputs. R20's sign-off, recorded in runs/signoff.csv,
 ends **SIGNOFF PASS**: 29 checks pass, among them setup, hold, slew and
 capacitance, clocks, the RTL-to-netlist check, equivalence, gatesim, DRC,
@@ -45,8 +46,9 @@ measured again within 2% of runs/signoff.csv).
 
 R21 is the same commit at 7 threads, started beside R20
 (runs/r20_r21_release.rst). It ends the same way: SIGNOFF PASS with every
-project check passing, setup +0.2020 ns and hold +0.0192 ns, and the same
-electromigration items and port wires as R20.
+project check passing, setup +0.2020 ns and hold +0.0192 ns, the same worst
+electromigration items as R20 (84.8% where R20 has 85.3% at the VSS stack)
+and R20's port wires.
 
 Runs R16 to R19 built the same design on the way (runs/r16_r18_release.rst).
 R18 and R19 also ended SIGNOFF PASS, but electromigration failed on them: on
