@@ -179,15 +179,17 @@ core_clk and 0.3 ns on host_clk, and 0.05 ns for hold on both.
 The table gives the insertion delay from the clock port to every clock pin
 inside the block (registers, clock gates and SRAMs), as OpenSTA reads the
 hand-off netlist with each corner's SPEF and the constraints' 5% derates. The
-SRAM clock pins are clocked 0.5 to 1.0 ns ahead of their read registers on
-purpose, and the clock gates ahead of the registers behind them, which widens
+SRAM clock pins are clocked ahead of their read registers on purpose (0.45 to
+0.84 ns at slow in run R20, where the design plan asks 0.5 to 1.0 ns), and the
+clock gates ahead of the registers behind them, which widens
 the spread of core_clk. The shift mode differs from the functional one only in
-its period and case analysis, and in run R14 it gave the same figures at every
-corner.
+its period and case analysis. In run R20 it gave the same insertion delays and
+setup skews at every corner, and core_clk's hold skew came to -1.685, -1.059
+and -0.726 ns at slow, typical and fast.
 The hand-off Liberty carries its own insertion delay of each clock as
 min_clock_tree_path and max_clock_tree_path.
 
-.. list-table:: Clock insertion delay and skew, func and shift (run R14)
+.. list-table:: Clock insertion delay and skew in func (run R20, make handoff-readback)
    :header-rows: 1
 
    * - Clock
@@ -197,44 +199,44 @@ min_clock_tree_path and max_clock_tree_path.
      - Hold skew
    * - core_clk
      - slow
-     - 2.322 to 4.775 ns
-     - 2.210 ns
-     - -1.836 ns
+     - 2.259 to 4.665 ns
+     - 2.023 ns
+     - -1.759 ns
    * - core_clk
      - typical
-     - 1.437 to 2.959 ns
-     - 1.453 ns
-     - -1.150 ns
+     - 1.406 to 2.888 ns
+     - 1.346 ns
+     - -1.100 ns
    * - core_clk
      - fast
-     - 0.954 to 1.957 ns
-     - 1.024 ns
-     - -0.768 ns
+     - 0.944 to 1.912 ns
+     - 0.963 ns
+     - -0.733 ns
    * - host_clk
      - slow
-     - 0.976 to 1.206 ns
-     - 0.933 ns
-     - 0.429 ns
+     - 0.904 to 1.355 ns
+     - 0.728 ns
+     - -0.495 ns
    * - host_clk
      - typical
-     - 0.605 to 0.752 ns
-     - 0.693 ns
-     - 0.247 ns
+     - 0.565 to 0.850 ns
+     - 0.569 ns
+     - -0.332 ns
    * - host_clk
      - fast
-     - 0.397 to 0.489 ns
-     - 0.559 ns
-     - 0.146 ns
+     - 0.377 to 0.564 ns
+     - 0.475 ns
+     - -0.234 ns
 
 The skew columns are OpenSTA's report_clock_skew, the worst difference in
 clock arrival between the launching and capturing clock pins of a timed path,
-uncertainty and reconvergence included. In run R14 at slow the worst setup
-pair of core_clk is a fitter register (u_fitter.p_value_q[16]) and the clock
+uncertainty and reconvergence included. In run R20 at slow the worst setup
+pair of core_clk is a fitter register (u_fitter.p_value_q[2]) and the clock
 pin of the phase SRAM u_phase.u_ram3, which is clocked ahead of its read
-registers on purpose, and its worst hold pair a read register of the spectrum
-power SRAM and an averager output register. The block's own hold slack is
-+0.023 ns at fast on the views as read back, and its setup slack +0.082 ns at
-slow.
+registers on purpose, and its worst hold pair the core reset synchronizer's
+output register and a detector threshold register
+(u_detect.stop_threshold_q[10]). The block's own hold slack is +0.030 ns at
+fast on the views as read back, and its setup slack +0.211 ns at slow.
 
 Resets
 ------
@@ -302,7 +304,7 @@ from their pins to the flops, bypassing the synchronizers, so the chip must
 hold core_rst_n and host_rst_n high during shift and capture. The SRAMs are
 not covered by scan, and their BIST ports are tied off inside the block.
 
-.. list-table:: Scan chains (run R14, as stitched)
+.. list-table:: Scan chains (run R20, as stitched)
    :header-rows: 1
 
    * - Chain
