@@ -32,10 +32,12 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 # every project check runs even when another fails (-k): on run R14 the failing check-em kept
 # check-tm2 from running, and it was run by hand
 SIGNOFF_OUT ?= build/signoff/cleobury_rla
+REV013_CONFIG = signoff/cleobury_rla_rev013.toml
 
 signoff: gds handoff
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -D flow=$(FLOW_BUILD) -j $(THREADS) --record --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run $(REV013_CONFIG) -D flow=$(FLOW_BUILD) -j $(THREADS) --only timing --out build/signoff/cleobury_rla_rev013 || status=1; \
 	$(MAKE) -k checks EM_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
 	$(MAKE) handoff-readback || status=1; \
 	$(MAKE) port-wires || status=1; \

@@ -573,6 +573,98 @@ draws nothing on TopMetal2, which belongs to the chip. The floorplan script
 places the macros, pins, halos and channels from these rules and the queried
 macro sizes, and global route checks them.
 
+Clock trees
+-----------
+
+Each clock has a tree of its own, planned from the floorplan and built by the
+flow's clock stage before any timing is read. Every register has the same
+cells above it, level by level, so the tree is balanced by construction and
+the branches differ only in their wires. What is left of that difference is
+taken out by buffers at the group roots.
+
+core_clk enters on the west edge at y = 1,292.8 um, beside the upper macro row.
+A 16-drive buffer stands at the pin, and the trunk runs from it down the west
+column and along band 1 to the root in the vertical channel at (1,198.7,
+710.6) um, midway between the two logic bands. The root feeds one branch to
+each band. Each band branch quarters its part of the band by register count,
+and each quarter does so again, so that 32 tips at most each feed up to eight
+group roots. A branch or tip buffer stands at the centre of the group roots
+below it, which keeps it inside its band. Wires longer than 450 um carry
+16-drive repeaters along a path through the bands and channels.
+
+A group is the set of registers behind one clock gate, or at most 48 free
+registers of one band. Its root is the clock gate itself, or for free registers
+a 2-drive buffer that stands in for one. Below the root come a 16-drive group
+driver beside the root, mid buffers of at most eight leaves and leaf buffers of
+at most eight registers, all of 8 drive. Leaves and mids never take registers
+from both bands, so a gate whose registers lie in both has a mid in each. Every
+register therefore has the trunk, three branch levels, a tip and four cells of
+its group above it, and the Liberty fanout limit of 8 holds at every level.
+
+.. list-table:: Levels of the core_clk tree
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Placed at
+   * - pin buffer and trunk
+     - sg13g2_buf_16
+     - the pin, then a repeater every 450 um at most
+   * - root, band and quarter branches
+     - sg13g2_buf_16
+     - the channel centre, then the centre of the group roots fed
+   * - tips
+     - sg13g2_buf_8
+     - the centre of their group roots
+   * - group roots
+     - sg13g2_slgcp_1, or sg13g2_buf_2 for free registers
+     - the gate where placement put it, the buffer beside its group driver
+   * - group drivers
+     - sg13g2_buf_16
+     - beside the group root
+   * - mid buffers
+     - sg13g2_buf_8
+     - the centre of their leaves
+   * - leaf buffers
+     - sg13g2_buf_8
+     - the centre of their registers
+
+A group whose registers are spread over both bands, or far along one, has long
+wires below its driver, and its registers are clocked late. Once the trunk and
+repeaters are in, a group whose latest register is clocked after 3.0 ns on the
+flow's estimate moves to the net above its tip, at most twice, where that net
+has room under the fanout limit. After the SRAM taps, every group whose
+earliest register comes more than 0.65 ns before the latest register of the
+tree gets a 4-drive buffer at its root for each 0.12 ns of the difference.
+Padding lifts the early groups into that window and never adds to the latest
+insertion.
+
+A clock gate leads its own registers by its four cells, about 0.7 ns at slow,
+which its enable path gives up. A gate whose enable still misses after the tree
+gets its clock one buffer later, at most three times, while its latest
+register stays below 3.3 ns.
+
+host_clk enters on the east edge and has the same structure without the band
+cut: 117 free registers in three groups and 16 gates under one level of
+branches.
+
+The SRAM clock pins are kept off the tree while it is built. Each then joins the
+tree net whose driver leads the mean clock of its read registers by about
+0.75 ns plus two buffers, through a tap buffer beside that net's driver and an
+8-drive buffer just outside the halo in front of the pin. A macro that leads
+by less than 0.5 ns moves its tap one level up, and one that leads by more
+than 1.0 ns gets one more buffer in front of its tap, each at most three
+times. The range of 0.5 to 1.0 ns is the one that section Memories gives.
+
+The targets at the slow corner, on sign-off's extraction of the final layout
+and counting every cell that the flow adds at a gate or register pin, are a
+latest register insertion of 3.5 ns or less, a register skew of 0.8 ns or less
+and every SRAM lead within its range. The project's clock check in
+``make signoff`` fails when one is missed, and reports typical, fast and
+host_clk beside them. The post-route repair may delay a gate or a register by
+buffers at its clock pin only while its registers stay below 3.4 ns and
+within 0.7 ns of the earliest register.
+
 Power grid
 ----------
 
@@ -752,6 +844,56 @@ static IR drop. The project's own scripts cover the rest:
 - the IR drop at 1.25 times the workload power
 - electromigration on every supply strap and via
 - the absence of any TopMetal2 shape
+
+Parasitic estimates
+-------------------
+
+The flow repairs on its own estimate of the wires until the layout is routed,
+and on sign-off's extraction afterwards. Its per-layer values are fitted to
+sign-off's extraction of every routed signal and clock net of run R20 before
+repair (52,064 nets), by non-negative least squares on each net's routed length
+per layer and via count against its extracted capacitance and resistance. The
+fit and its check are kept in runs/r20_rc_calibration.txt, made by
+scripts/rc_calibrate.tcl and scripts/rc_fit.py.
+
+.. list-table:: Wire values at the slow corner
+   :header-rows: 1
+
+   * - Layer
+     - Capacitance (fF/um), platform
+     - Fitted
+     - Resistance (ohm/um), platform
+     - Fitted
+   * - Metal2
+     - 0.169
+     - 0.168
+     - 2.54
+     - 0.438
+   * - Metal3
+     - 0.183
+     - 0.174
+     - 1.54
+     - 0.441
+   * - Metal4
+     - 0.166
+     - 0.182
+     - 0.631
+     - 0.437
+   * - Metal5
+     - 0.086
+     - 0.190
+     - 0.684
+     - 0.440
+
+Each via of Via1 to Via4 fits at 20.0 to 20.1 ohm, the technology LEF's value.
+The platform's Metal5 capacitance is less than half of the extracted one, so
+long nets that run on Metal5 were seen with two thirds of their load before.
+Sign-off's slow and fast corners scale the capacitance by 1.12 and 0.88 and
+keep the resistance, and the fast values are the slow ones times 0.88/1.12.
+The placement estimate has one value for all layers: 0.177 fF/um from the
+layer mix of R20's nets, and 3.01 ohm/um for signal nets and 1.86 ohm/um for
+clock nets, which spread the via resistance (0.128 and 0.071 vias per um) over
+the routed length.
 
 Arithmetic
 ----------

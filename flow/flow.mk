@@ -127,7 +127,7 @@ handoff: $(HANDOFF_DIR)/stamp
 
 # clock trees and repair
 $(FLOW_BUILD)/stamps/cts: $(FLOW_BUILD)/4_place.odb FORCE
-	$(call hash_stamp,$@,$(FLOW_BUILD)/4_place.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/cts.tcl)
+	$(call hash_stamp,$@,$(FLOW_BUILD)/4_place.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_plan.tcl)
 
 $(FLOW_BUILD)/5_1_cts.odb: $(FLOW_BUILD)/stamps/cts
 	$(call run_openroad,$(FLOW_SCRIPTS)/cts.tcl,5_1_cts)

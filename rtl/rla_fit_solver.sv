@@ -151,18 +151,34 @@ module rla_fit_solver (
   end
 
   // Row i is {~minus, M or ~M} << 2i plus minus << 2i, M being 0, m or 2m. The constant
-  // removes the 2^(w+2i) that each leading ~minus adds, so no row is sign-extended.
+  // removes the 2^(w+2i) that each leading ~minus adds, so no row is sign-extended. The minus
+  // bits never overlap and form one word with the constant. The ten terms are summed as a
+  // balanced tree, since a chain of sixteen adds was the longest path of the block at the slow
+  // corner of the kit's current cell library.
+  logic [30:0] low_rows [8];
+  logic [29:0] high_rows [8];
+  logic [30:0] low_minus;
+  logic [29:0] high_minus;
+
   always_comb begin
-    low_product  = 31'(0) - 31'(32'h5555_0000);
-    high_product = 30'(0) - 30'(32'h2AAA_8000);
+    low_minus  = '0;
+    high_minus = '0;
     for (int i = 0; i < 8; i++) begin
       logic [15:0] low_row;
       logic [14:0] high_row;
       low_row      = digit_zero[i] ? 16'd0 : (digit_two[i] ? {mant_q[14:0], 1'b0} : {1'b0, mant_q[14:0]});
       high_row     = digit_zero[i] ? 15'd0 : (digit_two[i] ? {mant_q[28:15], 1'b0} : {1'b0, mant_q[28:15]});
-      low_product  = low_product + (31'({~digit_minus[i], low_row ^ {16{digit_minus[i]}}}) << (2 * i)) + (31'(digit_minus[i]) << (2 * i));
-      high_product = high_product + (30'({~digit_minus[i], high_row ^ {15{digit_minus[i]}}}) << (2 * i)) + (30'(digit_minus[i]) << (2 * i));
+      low_rows[i]  = 31'({~digit_minus[i], low_row ^ {16{digit_minus[i]}}}) << (2 * i);
+      high_rows[i] = 30'({~digit_minus[i], high_row ^ {15{digit_minus[i]}}}) << (2 * i);
+      low_minus[2*i]  = digit_minus[i];
+      high_minus[2*i] = digit_minus[i];
     end
+    low_product  = ((low_rows[0] + low_rows[1]) + (low_rows[2] + low_rows[3]))
+                 + ((low_rows[4] + low_rows[5]) + (low_rows[6] + low_rows[7]))
+                 + (low_minus - 31'(32'h5555_0000));
+    high_product = ((high_rows[0] + high_rows[1]) + (high_rows[2] + high_rows[3]))
+                 + ((high_rows[4] + high_rows[5]) + (high_rows[6] + high_rows[7]))
+                 + (high_minus - 30'(32'h2AAA_8000));
   end
 
   always_ff @(posedge gclk_mul) begin

@@ -47,6 +47,26 @@ check-em-bad:
 	EM_SIGNOFF=$(EM_SIGNOFF) EM_IR=$(CHECKS_BUILD)/em_bad/ir EM_OUT=$(CHECKS_BUILD)/em_bad scripts/expect_fail.sh check-em-bad \
 	  "FAIL em: VDD Via4 worst via [0-9]+ cuts, 10.0000 mA" $(CHECKS_BUILD)/em_bad/check.log scripts/check_em.sh
 
+# clock insertion, register skew and sram leads of the final layout on sign-off's extraction; the
+# slow corner is judged, typical and fast are reported
+.PHONY: check-clock check-clock-bad
+CLOCK_ODB ?= $(FLOW_BUILD)/6_final.odb
+check-clock:
+	@mkdir -p $(CHECKS_BUILD)
+	status=0; \
+	for corner in typ fast slow; do \
+	  CLOCK_ODB=$(CLOCK_ODB) CLOCK_PARASITICS=$(EM_SIGNOFF)/parasitics CLOCK_CORNER=$$corner CLOCK_REPORT=$(CHECKS_BUILD)/clock_$$corner.txt \
+	    $(OPENROAD_EXE) -no_init -no_splash -exit scripts/check_clock.tcl > $(CHECKS_BUILD)/clock_$$corner.log 2>&1 || status=1; \
+	  cat $(CHECKS_BUILD)/clock_$$corner.txt 2>/dev/null || { tail -5 $(CHECKS_BUILD)/clock_$$corner.log; status=1; }; \
+	done; \
+	exit $$status
+
+# ten buffers at one register's clock pin must break the skew limit
+check-clock-bad:
+	CLOCK_ODB=$(CLOCK_ODB) CLOCK_PARASITICS=$(EM_SIGNOFF)/parasitics CLOCK_CORNER=slow CLOCK_REPORT=$(CHECKS_BUILD)/clock_bad.txt \
+	  CLOCK_INJECT='u_detect.ramp_marker$$_DFF_PN0_/CLK' scripts/expect_fail.sh check-clock-bad "FAIL clock: core_clk register skew" \
+	  $(CHECKS_BUILD)/clock_bad.log sh -c '$(OPENROAD_EXE) -no_init -no_splash -exit scripts/check_clock.tcl; status=$$?; cat $(CHECKS_BUILD)/clock_bad.txt; exit $$status'
+
 .PHONY: checks checks-bad
-checks: check-xsim check-scan check-em check-tm2
-checks-bad: check-xsim-bad check-scan-bad check-em-bad check-tm2-bad
+checks: check-xsim check-scan check-em check-tm2 check-clock
+checks-bad: check-xsim-bad check-scan-bad check-em-bad check-tm2-bad check-clock-bad

@@ -2,12 +2,11 @@ set views $::env(READBACK_VIEWS)
 set corner $::env(READBACK_CORNER)
 set mode $::env(READBACK_MODE)
 
-# cells and macros at the corner
-# the cells are read from the flow's platform, revision 0.1.3 of the kit's Liberty, which the
-# block was built and signed off with; the kit's own revision 0.1.4 times differently
+# cells and macros at the corner, the cells from the kit's own Liberty (revision 0.1.4), as the flow
+# and sign-off read them
 set stdcell_lib [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set sram_lib [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$stdcell_lib.lib
+read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$stdcell_lib.lib
 foreach master {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
   read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${master}_$sram_lib.lib
 }

@@ -34,20 +34,6 @@ foreach inst [sram_instances] {
   [$inst findITerm A_CLK] disconnect
 }
 
-# tree: leaves of eight for the fanout limit
-# buffers 200 um apart rather than 100 take about 0.4 ns off every register's insertion delay, because
-# the trunk crosses the die on buffered wire and the gated branches are balanced by delay buffers above them
-# the clock gates form the tree builder's macro tree, whose clusters may span 1.6 mm by default, so
-# that on run R6 a gate hung on a buffer 1.8 mm away behind six repeaters and its registers were
-# clocked 0.7 ns after those of the paths they capture
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 200 \
-  -macro_clustering_size 4 -macro_clustering_max_diameter 100 \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -repair_clock_nets
-set ::clock_tree_built 1
-read_sdc $func_sdc
-free_scan_enable
-estimate_parasitics -placement
-
 # clock cells are kept off the macro strips and their halos, and spread so that each stretch of rail
 # between two via stacks feeds at most one of them, since on run R5 rows of clock cells
 # beside the sram pin edges put the rail via stacks under them at four times their current limit
@@ -313,131 +299,95 @@ proc count_clock_cells {spread} {
 }
 
 
-# path lengths in um from one point to every free grid node
-proc clock_distances {x y} {
-  lassign [clock_node $x $y] si sj
-  set distance [dict create $si,$sj 0]
-  set queue [list [list $si $sj]]
-  set head 0
-  while {$head < [llength $queue]} {
-    lassign [lindex $queue $head] i j
-    incr head
-    set next [expr {[dict get $distance $i,$j] + 1}]
-    foreach {di dj} {1 0 -1 0 0 1 0 -1} {
-      set key [expr {$i + $di}],[expr {$j + $dj}]
-      if {![dict exists $::clock_free $key] || [dict exists $distance $key]} continue
-      dict set distance $key $next
-      lappend queue [list [expr {$i + $di}] [expr {$j + $dj}]]
+
+# clock wires longer than the reach get repeaters along a path through the logic bands and the
+# channels, since a repeater on the straight line can fall on a macro strip
+proc repeat_clock_wires {reach master} {
+  set repeated 0
+  set nets {}
+  set sinks [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"]
+  foreach inst [sram_instances] {
+    lappend sinks [get_pins [$inst getName]/A_CLK]
+  }
+  foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1"] {
+    lappend sinks [get_pins [get_full_name $gate]/CLK]
+  }
+  foreach pin $sinks {
+    set net [get_nets -of_objects $pin]
+    while {[llength $net] == 1 && $net ne "NULL"} {
+      dict set nets [get_full_name $net] $net
+      set driver [get_pins -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} break
+      set cell [get_cells -of_objects $driver]
+      if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} break
+      set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
     }
   }
-  return $distance
-}
-
-proc clock_buffer_input {cell} {
-  return [get_pins -of_objects $cell -filter "direction == input"]
-}
-
-# the tree builder places its tips where the topology wants them and moves them off the macros,
-# so a leaf buffer can hang on a tip beyond a macro strip, up to 750 um away by the channels; each
-# leaf joins the tip of its own tree and level that gives it the earliest clock, counting 0.55 ns a
-# millimetre of buffered wire, with at most eight loads a tip
-proc regroup_clock_leaves {} {
-  set leaves {}
-  foreach net [clock_tree_nets] {
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  count_clock_cells 0
+  dict for {name net} $nets {
+    set driver [get_pins -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} continue
-    set leaf [get_cells -of_objects $driver]
-    if {![get_property [get_lib_cells -of_objects $leaf] is_buffer]} continue
-    set buffered 0
+    lassign [lrange [[sta::sta_to_db_pin $driver] getAvgXY] 1 2] x0 y0
+    set x0 [expr {$x0 / double($::clock_dbu)}]
+    set y0 [expr {$y0 / double($::clock_dbu)}]
     foreach load [get_pins -of_objects $net -filter "direction == input"] {
-      if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $load]] is_buffer]} {
-        set buffered 1
+      lassign [lrange [[sta::sta_to_db_pin $load] getAvgXY] 1 2] x1 y1
+      set x1 [expr {$x1 / double($::clock_dbu)}]
+      set y1 [expr {$y1 / double($::clock_dbu)}]
+      if {abs($x1 - $x0) + abs($y1 - $y0) <= $reach} continue
+      set points [clock_path $x0 $y0 $x1 $y1]
+      set length [lindex [clock_path_points $points 0] 0]
+      set count [expr {int(ceil($length / $reach)) - 1}]
+      if {$count < 1} continue
+      set positions [lindex [clock_path_points $points $count] 1]
+      set target $load
+      for {set k [expr {$count - 1}]} {$k >= 0} {incr k -1} {
+        lassign [lindex $positions $k] x y
+        insert_buffer -buffer_cell $master -load_pins $target -location [list $x $y] \
+          -buffer_name clock_repeater -net_name clock_repeater_net
+        set repeater [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $target] -filter "direction == output"]]
+        clock_place [sta::sta_to_db_inst $repeater] $x $y
+        set target [get_pins -of_objects $repeater -filter "direction == input"]
+        incr repeated
       }
     }
-    if {$buffered} continue
-    set tip_net [get_nets -of_objects [clock_buffer_input $leaf]]
-    set tip_driver [get_pins -quiet -of_objects $tip_net -filter "direction == output"]
-    if {[llength $tip_driver] != 1} continue
-    set tip [get_cells -of_objects $tip_driver]
-    if {![get_property [get_lib_cells -of_objects $tip] is_buffer]} continue
-    # tree and depth of the tip
-    set depth 0
-    set up $tip
-    while {1} {
-      set up_net [get_nets -of_objects [clock_buffer_input $up]]
-      set up_driver [get_pins -quiet -of_objects $up_net -filter "direction == output"]
-      if {[llength $up_driver] != 1} {
-        set root [get_full_name $up_net]
-        break
-      }
-      set up_cell [get_cells -of_objects $up_driver]
-      if {![get_property [get_lib_cells -of_objects $up_cell] is_buffer]} {
-        set root [get_full_name $up_net]
-        break
-      }
-      set up $up_cell
-      incr depth
-    }
-    lappend leaves [list $leaf $tip "$root/$depth"]
   }
+  puts "clock repeaters: $repeated"
+}
+# planned trees from the clock pins, built before any timing is read, since the tree builder's
+# balancing of gated against free branches put up to eight delay buffers above the free registers
+# and left run R20 with 3.1 to 4.7 ns of insertion at the slow corner
+source flow/scripts/clock_plan.tcl
+set clock_rail_load {}
+set core_roots [plan_clock_tree core_clk 48 sg13g2_buf_2 710.0 {1198.7 710.6}]
+set host_roots [plan_clock_tree host_clk 48 sg13g2_buf_2]
+set ::clock_tree_built 1
+read_sdc $func_sdc
+free_scan_enable
+estimate_parasitics -placement
 
-  # tips by tree and level, with their loads and arrivals
-  set tips {}
-  foreach item $leaves {
-    lassign $item leaf tip key
-    set name [get_full_name $tip]
-    if {![dict exists $tips $key $name]} {
-      set tip_net [get_nets -of_objects [get_pins -of_objects $tip -filter "direction == output"]]
-      lassign [clock_centre [sta::sta_to_db_inst $tip]] x y
-      dict set tips $key $name [dict create cell $tip net $tip_net x $x y $y \
-        arrival [get_property [get_pins -of_objects $tip -filter "direction == output"] arrival_max_rise] \
-        loads [llength [get_pins -of_objects $tip_net -filter "direction == input"]] distances {}]
-    }
-  }
-
-  set moved 0
-  foreach item $leaves {
-    lassign $item leaf tip key
-    if {[dict size [dict get $tips $key]] < 2} continue
-    lassign [clock_centre [sta::sta_to_db_inst $leaf]] x y
-    lassign [clock_node $x $y] i j
-    set best ""
-    set best_cost 1e9
-    set current_cost 1e9
-    dict for {name data} [dict get $tips $key] {
-      if {![llength [dict get $data distances]]} {
-        dict set tips $key $name distances [clock_distances [dict get $data x] [dict get $data y]]
-        set data [dict get $tips $key $name]
-      }
-      set distances [dict get $data distances]
-      if {![dict exists $distances $i,$j]} continue
-      set cost [expr {[dict get $data arrival] + 0.55e-3 * $::clock_grid * [dict get $distances $i,$j]}]
-      if {$name eq [get_full_name $tip]} {
-        set current_cost $cost
-      } elseif {[dict get $data loads] >= 8} {
-        continue
-      }
-      if {$cost < $best_cost} {
-        set best $name
-        set best_cost $cost
-      }
-    }
-    if {$best eq "" || $best eq [get_full_name $tip] || $best_cost > $current_cost - 0.05} continue
-    set input [sta::sta_to_db_pin [clock_buffer_input $leaf]]
-    $input disconnect
-    $input connect [sta::sta_to_db_net [dict get $tips $key $best net]]
-    dict set tips $key $best loads [expr {[dict get $tips $key $best loads] + 1}]
-    set old [get_full_name $tip]
-    dict set tips $key $old loads [expr {[dict get $tips $key $old loads] - 1}]
-    incr moved
-  }
-  puts "clock leaves moved to a nearer tip: $moved of [llength $leaves]"
-  return $moved
+# each clock port drives one buffer beside its pin, and the wire from there to the tree is repeated
+# below like any other clock wire
+foreach port {core_clk host_clk} {
+  lassign [[[ord::get_db_block] findBTerm $port] getFirstPinLocation] found x y
+  set x [expr {double($x) / $clock_dbu}]
+  set y [expr {double($y) / $clock_dbu}]
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets $port] -location [list $x $y] \
+    -buffer_name ${port}_pin_buffer -net_name ${port}_buffered
+  clock_place [sta::sta_to_db_inst [get_cells ${port}_pin_buffer*]] $x $y
 }
 
+repeat_clock_wires 450.0 sg13g2_buf_16
+plan_lift_groups $core_roots 3.0
+repeat_clock_wires 450.0 sg13g2_buf_16
 estimate_parasitics -placement
-regroup_clock_leaves
+
+# early groups padded into the skew window before the srams take their taps
+plan_pad_groups $core_roots 0.55 0.12
+plan_pad_groups $host_roots 0.5 0.12
 estimate_parasitics -placement
+
+
 
 # each macro clock pin joins the tree net that leads its read registers by about 0.75 ns, through two
 # buffers, because read data arrives 6.4 to 6.6 ns after the macro clock at the slow corner
@@ -491,17 +441,6 @@ proc place_beside {cell net} {
 estimate_parasitics -placement
 count_clock_cells 0
 
-# each clock port drives one buffer beside its pin, and the wire from there to the tree is repeated
-# below like any other clock wire
-foreach port {core_clk host_clk} {
-  lassign [[[ord::get_db_block] findBTerm $port] getFirstPinLocation] found x y
-  set x [expr {double($x) / $clock_dbu}]
-  set y [expr {double($y) / $clock_dbu}]
-  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets $port] -location [list $x $y] \
-    -buffer_name ${port}_pin_buffer -net_name ${port}_buffered
-  clock_place [sta::sta_to_db_inst [get_cells ${port}_pin_buffer*]] $x $y
-}
-
 foreach inst [sram_instances] {
   lassign [[$inst findITerm A_CLK] getAvgXY] found x y
   set box [$inst getBBox]
@@ -521,62 +460,7 @@ estimate_parasitics -placement
 # leaves over the fanout limit, and long clock wires
 split_clock_leaves
 
-# clock wires longer than 300 um get repeaters along a path through the logic bands and the
-# channels, since the tree builder left leaves up to 1.4 mm from their buffers and their slew broke
-# the clock limit, and a repeater on the straight line can fall on a macro strip
-proc repeat_clock_wires {reach} {
-  set repeated 0
-  set nets {}
-  set sinks [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"]
-  foreach inst [sram_instances] {
-    lappend sinks [get_pins [$inst getName]/A_CLK]
-  }
-  foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1"] {
-    lappend sinks [get_pins [get_full_name $gate]/CLK]
-  }
-  foreach pin $sinks {
-    set net [get_nets -of_objects $pin]
-    while {[llength $net] == 1} {
-      dict set nets [get_full_name $net] $net
-      set driver [get_pins -of_objects $net -filter "direction == output"]
-      if {[llength $driver] != 1} break
-      set cell [get_cells -of_objects $driver]
-      if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} break
-      set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
-    }
-  }
-  count_clock_cells 0
-  dict for {name net} $nets {
-    set driver [get_pins -of_objects $net -filter "direction == output"]
-    if {[llength $driver] != 1} continue
-    lassign [lrange [[sta::sta_to_db_pin $driver] getAvgXY] 1 2] x0 y0
-    set x0 [expr {$x0 / double($::clock_dbu)}]
-    set y0 [expr {$y0 / double($::clock_dbu)}]
-    foreach load [get_pins -of_objects $net -filter "direction == input"] {
-      lassign [lrange [[sta::sta_to_db_pin $load] getAvgXY] 1 2] x1 y1
-      set x1 [expr {$x1 / double($::clock_dbu)}]
-      set y1 [expr {$y1 / double($::clock_dbu)}]
-      if {abs($x1 - $x0) + abs($y1 - $y0) <= $reach} continue
-      set points [clock_path $x0 $y0 $x1 $y1]
-      set length [lindex [clock_path_points $points 0] 0]
-      set count [expr {int(ceil($length / $reach)) - 1}]
-      if {$count < 1} continue
-      set positions [lindex [clock_path_points $points $count] 1]
-      set target $load
-      for {set k [expr {$count - 1}]} {$k >= 0} {incr k -1} {
-        lassign [lindex $positions $k] x y
-        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $target -location [list $x $y] \
-          -buffer_name clock_repeater -net_name clock_repeater_net
-        set repeater [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $target] -filter "direction == output"]]
-        clock_place [sta::sta_to_db_inst $repeater] $x $y
-        set target [get_pins -of_objects $repeater -filter "direction == input"]
-        incr repeated
-      }
-    }
-  }
-  puts "clock repeaters: $repeated"
-}
-repeat_clock_wires 300.0
+repeat_clock_wires 450.0 sg13g2_buf_16
 estimate_parasitics -placement
 
 # a macro that still leads by less than 0.5 ns, with the repeaters in, moves its tap up the tree a
@@ -602,15 +486,37 @@ for {set round 0} {$round < 3} {incr round} {
   if {!$moved_now} break
   incr moved $moved_now
   estimate_parasitics -placement
-  repeat_clock_wires 300.0
+  repeat_clock_wires 450.0 sg13g2_buf_16
   estimate_parasitics -placement
 }
 puts "macro taps moved up: $moved"
 
-# the tree balances a gate's registers against the free ones, so the gate itself is clocked ahead of
-# them by its own delay and its branch; a gate whose enable misses gets its clock a buffer later,
-# up to three times, while the registers behind it keep 1 ns of slack to launch that much later,
-# since on run R3 such a launch path lost 1.6 ns or more to routing and missed by 1.24 ns
+# a macro that leads by more than 1.0 ns gets its clock a buffer later, at most three times
+set delayed 0
+for {set round 0} {$round < 3} {incr round} {
+  set delayed_now 0
+  foreach item $macro_report {
+    lassign $item inst register_clocks
+    set lead [expr {[mean_arrival $register_clocks] - [get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise]}]
+    if {$lead <= 1.0} continue
+    set buffer [get_cells [$inst getName]_clock_tap*]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins -of_objects $buffer -filter "direction == input"] \
+      -buffer_name [$inst getName]_clock_delay -net_name [$inst getName]_clock_delay_net
+    place_beside [driver_of [input_net $buffer]] [input_net [driver_of [input_net $buffer]]]
+    incr delayed_now
+  }
+  if {!$delayed_now} break
+  incr delayed $delayed_now
+  estimate_parasitics -placement
+}
+puts "macro clocks delayed a buffer: $delayed"
+
+
+# a gate is clocked four cells ahead of its registers, and a gate whose enable misses gets its clock
+# a buffer later, up to three times, while the registers behind it keep 1 ns of slack to launch that
+# much later (on run R3 such a launch path lost 1.6 ns or more to routing and missed by 1.24 ns) and
+# its latest register stays under the tree's insertion target with 0.2 ns to spare
+set clock_limit 3.3
 set skewed 0
 for {set round 0} {$round < 3} {incr round} {
   set moved 0
@@ -624,6 +530,7 @@ for {set round 0} {$round < 3} {incr round} {
       }
     }
     if {$launch < 1.0} continue
+    if {[lindex [plan_group_spread [get_pins $name/CLK]] 1] > $clock_limit - 0.15} continue
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name/CLK] -buffer_name clock_skew -net_name clock_skew_net
     incr moved
   }
@@ -649,7 +556,7 @@ foreach stack [channel_stacks_over [stack_loads] 0.6] {
 }
 puts "channel rails with loaded via stacks: [dict size $clock_hot_rails], clock cells moved off them: [count_clock_cells 1]"
 
-# the leaf regrouping can leave a delay buffer without loads
+# buffers that the taps and repairs left without loads
 remove_unloaded_cells
 
 # repair with both corners, the tree's latencies in the port budgets

@@ -8,20 +8,13 @@ set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 lassign [[[ord::get_db_block] findBTerm test_mode] getFirstPinLocation] found x y
 insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets test_mode] -buffer_name test_mode_buffer -net_name test_mode_buffered -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 
-# nor does it buffer an input that drives only buffers, which left core_rst_n driving a buffer
-# 1.3 mm from its pin on run R14
+# each reset gets a buffer of its own at its pin, since buffer_ports leaves an input that drives only
+# buffers alone (core_rst_n on run R14 drove a buffer 1.3 mm away), and the buffer that it put at
+# host_rst_n on run R20 was legalized 28 um from the pin
 foreach port {core_rst_n host_rst_n} {
-  set loads [get_pins -of_objects [get_nets $port] -filter "direction == input"]
   lassign [[[ord::get_db_block] findBTerm $port] getFirstPinLocation] found x y
-  set near 0
-  foreach load $loads {
-    lassign [lrange [[sta::sta_to_db_pin $load] getAvgXY] 1 2] lx ly
-    if {[llength $loads] == 1 && abs($lx - $x) + abs($ly - $y) <= 30 * $dbu} { set near 1 }
-  }
-  if {!$near} {
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $port] -buffer_name ${port}_pin_buffer -net_name ${port}_buffered \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  }
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $port] -buffer_name ${port}_pin_buffer -net_name ${port}_buffered \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
 # electrical repair on placement parasitics, with margin for the routed wires, and setup repaired to

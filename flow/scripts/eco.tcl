@@ -97,12 +97,37 @@ proc mend_electrical {} {
 # launch has room, the gate's clock comes later by buffers at its clock pin, at most four a round; on
 # run R7 the five misses that three rounds left were captured behind one gate whose clock ran 0.7 ns
 # ahead of their launch registers', while the paths those registers launch had 0.88 ns to spare
+# the latest clock arrival that a delay at a gate or register may reach, so that the tree keeps its
+# insertion and skew targets at the slow corner (Cleobury-RLA design plan, section Clock trees), with
+# 0.1 ns left for the reroute
+proc clock_arrival_limit {} {
+  set earliest 1e9
+  foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_clock"] {
+    if {[string match *u_macro/* [get_full_name $pin]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival < $earliest} { set earliest $arrival }
+  }
+  return [expr {min(3.4, $earliest + 0.7)}]
+}
+
+proc latest_clock {cells} {
+  set latest 0.0
+  foreach cell $cells {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "is_clock"] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne "" && $arrival > $latest} { set latest $arrival }
+    }
+  }
+  return $latest
+}
+
 proc clock_gate_sinks {gate} {
   set gclk [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
   return [clock_sinks $gclk]
 }
 
 proc delay_clock_gates {step target room} {
+  set limit [clock_arrival_limit]
   set delayed 0
   foreach gate [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1"] {
     set capture 1e9
@@ -120,9 +145,9 @@ proc delay_clock_gates {step target room} {
     }
     if {$capture >= $target} continue
     set want [expr {$target - $capture}]
-    set allowed [expr {$launch - $room}]
+    set allowed [expr {min($launch - $room, $limit - [latest_clock [clock_gate_sinks $gate]])}]
     set delay [expr {min($want, $allowed)}]
-    set count [expr {int(ceil($delay / $step))}]
+    set count [expr {int(floor($delay / $step))}]
     if {$count < 1} continue
     set count [expr {min($count, 4)}]
     puts "clock gate [get_full_name $gate]: capture slack [format %.3f $capture], launch slack [format %.3f $launch], $count buffers"
@@ -140,6 +165,7 @@ proc delay_clock_gates {step target room} {
 # 0.1 ns of hold for each buffer, at most eight a round; on a test round from run R12's fourth-round
 # start this closed the last miss, at an averager register whose launches had 6.1 ns to spare
 proc delay_registers {step target room hold_step} {
+  set limit [clock_arrival_limit]
   set candidates {}
   foreach cell [all_registers -edge_triggered] {
     if {![string match sg13g2_*df* [get_property $cell ref_name]]} continue
@@ -168,7 +194,8 @@ proc delay_registers {step target room hold_step} {
   foreach item [lsort -real -index 0 $candidates] {
     if {$delayed >= 8} break
     lassign $item capture launch hold cell clock
-    set count [expr {min(2, int(ceil(($target - $capture) / $step)), int(floor(($launch - $room) / $step)), int(floor($hold / $hold_step)))}]
+    set count [expr {min(2, int(ceil(($target - $capture) / $step)), int(floor(($launch - $room) / $step)), int(floor($hold / $hold_step)),
+      int(floor(($limit - [latest_clock $cell]) / $step)))}]
     if {$count < 1} continue
     puts "register [get_full_name $cell]: capture slack [format %.3f $capture], launch slack [format %.3f $launch], hold slack [format %.3f $hold], $count buffers"
     for {set i 0} {$i < $count} {incr i} {
@@ -369,6 +396,40 @@ if {!$timing_met || $misses > 0} {
 
   global_route -end_incremental -congestion_report_file $flow_build/reports/${eco_output}_congestion.rpt
   global_connect
+
+  # the srams placed at y = 518.3 have their pins across the gcell line at 518.4, with the guides
+  # ending on the line and the access points 0.03 um above it; a guides-tiles worker is cut to one
+  # such guide and stops with DRT-1231 at the first pin whose wire ends on its edge (runs R20 and
+  # R21), so each guide that ends on a line through an sram pin is carried one gcell further
+  set gcell_lines [[$block getGCellGrid] getGridY]
+  set gcell_step [expr {[lindex $gcell_lines 1] - [lindex $gcell_lines 0]}]
+  set extended 0
+  foreach inst [sram_instances] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set pin [$iterm getBBox]
+      set line [expr {([$pin yMin] / $gcell_step + 1) * $gcell_step}]
+      if {$line >= [$pin yMax]} continue
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        if {[$box xMax] < [$pin xMin] || [$box xMin] > [$pin xMax]} continue
+        if {[$box yMax] == $line && [$box yMin] < $line} {
+          set grown [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [expr {$line + $gcell_step}]]
+        } elseif {[$box yMin] == $line && [$box yMax] > $line} {
+          set grown [odb::new_Rect [$box xMin] [expr {$line - $gcell_step}] [$box xMax] [$box yMax]]
+        } else {
+          continue
+        }
+        set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] $grown [$guide isCongested]]
+        $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+        $copy setIsJumper [$guide isJumper]
+        odb::dbGuide_destroy $guide
+        incr extended
+      }
+    }
+  }
+  puts "guides carried across sram pins: $extended"
 
   # an incremental route that stops or keeps violations falls back to clearing every signal wire and
   # routing again on the kept guides; an earlier incremental try stopped at a pin without access point

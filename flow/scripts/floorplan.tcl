@@ -5,7 +5,7 @@ read_physical
 read_verilog $flow_build/1_synth.v
 link_design cleobury_rla
 read_sdc $func_sdc
-source $platform_dir/setRC.tcl
+set_parasitic_estimates
 
 # abc buffers go before the area is counted
 remove_buffers

@@ -1,6 +1,7 @@
 set flow_build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set flow_threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set cell_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set func_sdc constraints/func.sdc
@@ -12,10 +13,10 @@ file mkdir $flow_build/reports
 
 # timing views, slow for setup and fast for hold
 proc read_views {} {
-  global platform_dir sram_dir sram_masters
+  global cell_lib_dir sram_dir sram_masters
   define_corners slow fast
-  read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  read_liberty -corner slow $cell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty -corner fast $cell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib
   foreach master $sram_masters {
     read_liberty -corner slow $sram_dir/lib/${master}_slow_1p08V_125C.lib
     read_liberty -corner fast $sram_dir/lib/${master}_fast_1p32V_m55C.lib
@@ -31,18 +32,32 @@ proc read_physical {} {
   }
 }
 
+# wire and via parasitics fitted layer by layer to sign-off's extraction of run R20's routed nets
+# (Cleobury-RLA design plan, section Parasitic estimates); slow and fast carry sign-off's 1.12 and
+# 0.88 capacitance scale, and the placement estimate spreads the via resistance over the length
+proc set_parasitic_estimates {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  foreach {corner scale} {slow 1.0 fast 0.785714} {
+    foreach {layer ohms farads} {Metal2 4.37752E-04 1.68063E-04 Metal3 4.40796E-04 1.73846E-04
+      Metal4 4.37011E-04 1.82233E-04 Metal5 4.40222E-04 1.89831E-04} {
+      set_layer_rc -corner $corner -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}]
+    }
+    foreach {layer ohms} {Via1 2.00891E-02 Via2 2.00608E-02 Via3 2.00117E-02 Via4 2.01200E-02 TopVia1 4.0E-03} {
+      set_layer_rc -corner $corner -via $layer -resistance $ohms
+    }
+    set_wire_rc -corner $corner -signal -resistance 3.01274E-03 -capacitance [expr {1.76997E-04 * $scale}]
+    set_wire_rc -corner $corner -clock -resistance 1.86066E-03 -capacitance [expr {1.77206E-04 * $scale}]
+  }
+}
+
 # a stage that starts from the previous database
 proc open_stage {odb} {
   global platform_dir func_sdc
   read_views
   read_db $odb
   read_sdc $func_sdc
-  source $platform_dir/setRC.tcl
-
-  # the platform's via resistances are a tenth of the technology LEF's, which sign-off extracts with
-  foreach {layer ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0} {
-    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
-  }
+  set_parasitic_estimates
   set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
 }
 

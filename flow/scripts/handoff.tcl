@@ -7,7 +7,7 @@ file mkdir $handoff
 # one corner a session, since with several loaded a view takes the slow clock-to-output
 set stdcell_lib [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set sram_lib [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-read_liberty $platform_dir/lib/sg13g2_stdcell_$stdcell_lib.lib
+read_liberty $cell_lib_dir/sg13g2_stdcell_$stdcell_lib.lib
 foreach master $sram_masters {
   read_liberty $sram_dir/lib/${master}_$sram_lib.lib
 }
