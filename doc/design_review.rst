@@ -176,3 +176,109 @@ run that covers the row, or says pending where no test exists yet.
        accumulated, and a selection wins over a load header in the same
        cycle.
      - test=spectrum
+
+Clock trees
+-----------
+
+The section Clock trees of the design plan was reviewed against the
+requirements before the tree was built into a full run. The first draft
+described binary branches, padding of every group to the latest group's mean
+and no limit on the delays added after the tree. The rows below give the
+faults found, the fix that the plan and the flow now carry, and the check that
+covers each. Figures marked trial are the flow's own estimates at the slow
+corner on placement, from clock-stage trials on the same placed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 33 14
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - With five binary branch levels, a trunk of about 1,760 um and the
+       group's four cells, a register has 14 cells above it, about 3.3 to 3.7
+       ns of cell delay at slow before any wire. The first trial read a latest
+       group mean of 4.18 ns.
+     - serious
+     - The band branches quarter their part, so three branch levels serve 151
+       group roots. The group driver stands beside its gate, leaves and mids
+       never straddle the bands, and late groups move up a level. The last
+       trial read 2.31 to 3.10 ns.
+     - clock check
+   * - C2
+     - Padding every group to the latest group's mean put 1,390 buffers into
+       the first trial and raised the whole tree to the latest group, and the
+       steps after it (SRAM taps, repeaters, rail spreading) changed the tree
+       again.
+     - serious
+     - Only groups whose earliest register lies more than 0.55 ns before the
+       latest register are padded, never past the latest, after the trunk
+       repeaters and late-group moves and before the SRAM taps. The last trial
+       needed 13 buffers.
+     - clock check
+   * - C3
+     - A clock gate leads its registers by its four cells, about 0.7 ns, which
+       its enable path gives up, and the buffers that delay a gate with a
+       failing enable were bounded only after routing.
+     - serious
+     - The plan states the lead. The clock stage delays a gate only while its
+       latest register stays below 3.3 ns, and the post-route repair delays a
+       gate or register only below 3.4 ns and within 0.7 ns of the earliest
+       register.
+     - setup sign-off, clock check
+   * - C4
+     - An SRAM's tap is chosen from the branch of its first read register, and
+       a lead over 1.0 ns was never corrected (1.10 ns on u_avg.u_ram_odd in
+       an early trial).
+     - serious
+     - A macro that leads by more than 1.0 ns gets a buffer in front of its
+       tap, at most three times. The lead stays defined against the mean clock
+       of the read registers, as section Memories derives it, and is not
+       judged register by register.
+     - clock check
+   * - C5
+     - The first cut at y = 710 um splits the west and east columns, so a
+       pipeline across it shares only the trunk and root, and 5% OCV on 2.5 to
+       3 ns of separate tree costs 0.25 to 0.3 ns of setup.
+     - moderate
+     - No change. The cut follows the macro block, and the OCV cost is inside
+       sign-off's setup and hold.
+     - setup and hold sign-off
+   * - C6
+     - The root and its branches enter the vertical channel, whose rails have
+       one via stack each and whose routing overflowed on run R13.
+     - moderate
+     - The root is one cell. Clock cells keep the rail rules of the clock
+       stage (one cell per 30 um of rail, one per loaded channel rail).
+     - routing, electromigration
+   * - C7
+     - Skew built from wires and pads at slow does not scale to fast, and
+       scan chains cross groups, so hold at fast can fail in both modes.
+     - moderate
+     - Hold is repaired at fast in both modes by the clock stage and the
+       post-route rounds.
+     - hold sign-off
+   * - C8
+     - host_clk has no stated limits.
+     - moderate
+     - The clock check reports host_clk at every corner. The targets are
+       given for core_clk only.
+     - clock check (reported)
+   * - C9
+     - The lead range of 0.5 to 1.0 ns does not follow from the read path
+       alone, which leaves about 1 ns with no lead.
+     - minor
+     - The range is kept as section Memories gives it. Its lower bound keeps
+       about 1.5 ns of read slack for wires and OCV, and its upper bound keeps
+       the address and data inputs well inside their slack of over 5 ns.
+     - setup sign-off
+   * - C10
+     - Free groups and gated groups can span far, and a weak gate then drives
+       a long wire to its driver.
+     - minor
+     - Free registers are grouped within a band, and the driver stands beside
+       the gate.
+     - clock check

@@ -629,15 +629,61 @@ its group above it, and the Liberty fanout limit of 8 holds at every level.
      - sg13g2_buf_8
      - the centre of their registers
 
+.. list-table:: Clock arrival along the latest and the earliest register's path, slow corner, run R22
+   :header-rows: 1
+
+   * - Level
+     - Latest register (u_fitter.buf_wr_index[7])
+     - Earliest register (u_fitter.pair_q)
+   * - pin buffer
+     - 0.150 ns
+     - 0.150 ns
+   * - trunk, four repeaters
+     - 0.679 ns
+     - 0.679 ns
+   * - root in the channel
+     - 0.838 ns
+     - 0.838 ns
+   * - band branch, through a repeater
+     - 1.178 ns
+     - 1.178 ns
+   * - quarter branch
+     - 1.381 ns
+     - 1.381 ns
+   * - tip
+     - 1.564 ns
+     - none, the group moved up a level
+   * - clock gate
+     - 1.807 ns
+     - 1.642 ns
+   * - group driver
+     - 1.980 ns
+     - 1.820 ns
+   * - mid buffer, through a repeater
+     - 2.298 ns
+     - 1.938 ns
+   * - leaf buffer, and a repeater after it
+     - 2.725 ns
+     - 2.035 ns
+   * - register clock pin
+     - 2.732 ns
+     - 2.035 ns
+
+The figures are output arrivals on sign-off's extraction of R22's layout after
+its last repair round, read by scripts/check_clock.tcl's views. The latest
+register belongs to a gate whose mid and leaf lie 460 um west of it in the
+same band, and the repeaters on those two wires make up most of the skew.
+
 A group whose registers are spread over both bands, or far along one, has long
 wires below its driver, and its registers are clocked late. Once the trunk and
 repeaters are in, a group whose latest register is clocked after 3.0 ns on the
 flow's estimate moves to the net above its tip, at most twice, where that net
-has room under the fanout limit. After the SRAM taps, every group whose
-earliest register comes more than 0.65 ns before the latest register of the
-tree gets a 4-drive buffer at its root for each 0.12 ns of the difference.
+has room under the fanout limit. Then every group whose earliest register
+comes more than 0.55 ns before the latest register of the tree gets a 4-drive
+buffer at its root for each 0.12 ns of the difference, never past the latest.
 Padding lifts the early groups into that window and never adds to the latest
-insertion.
+insertion. The window is 0.25 ns inside the skew target, for the SRAM taps,
+the rail spreading and the routing that come after it.
 
 A clock gate leads its own registers by its four cells, about 0.7 ns at slow,
 which its enable path gives up. A gate whose enable still misses after the tree

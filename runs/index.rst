@@ -425,7 +425,8 @@ area without the macros (1,128,218 um2).
 signoff.csv holds the figures that `signoff run --record` wrote for run R20.
 r5_clock_tree.txt is the clock-tree report that flow/scripts/cts.tcl writes
 after the tree is built (placement estimates), copied from R5's build folder;
-r7_clock_tree.txt is flow/scripts/clock_report.tcl on R7's routed layout with
+r7_clock_tree.txt is flow/scripts/clock_report.tcl (since replaced by
+scripts/check_clock.tcl, which reads the same figures and judges them) on R7's routed layout with
 sign-off's parasitics, and r9_clock_tree.txt the same on R9's final database
 with the parasitics of its last repair round's sign-off timing run (the same
 routing; the final stage adds only fill). r14_clock_tree.txt is the same

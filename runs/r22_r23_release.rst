@@ -1,0 +1,132 @@
+Runs R22 and R23: release 1.2 on the kit's current cell Liberty
+===============================================================
+
+Release 1.1 (run R20) was built and signed off on the standard-cell Liberty
+of the flow's platform, revision 0.1.3. The kit itself ships revision 0.1.4.
+R20 closed setup only in its post-route repair rounds, from -0.773 ns to
++0.197 ns, and its core_clk tree had 3.1 to 4.7 ns of insertion and 1.6 ns of
+register skew at slow. Figures are at slow in func unless named otherwise.
+
+Starting gap
+------------
+
+R20's final database timed by sign-off with the kit's Liberty for each of
+the three corners (signoff/cleobury_rla.toml, ``--only timing``) misses setup
+at slow by 0.163 ns and hold at fast by 0.003 ns. The same database on the
+platform's revision (signoff/cleobury_rla_rev013.toml) gives R20's own
+figures, +0.1972 and +0.0306 ns. The worst path of each mode, corner and check
+is in runs/r20_rev014_timing.txt.
+
+::
+
+    fail setup/func/slow_1p08V_125C: -0.16258 ns (at least 0), u_spec.u_butterfly.sum_q[15]$_DFF_P_/Q to u_spec.range_q$_DFFE_PN0P_/D; 16 of 14031 endpoints miss, by 1.252 ns in all
+    fail hold/func/fast_1p32V_m40C: -0.002557 ns (at least 0), u_phase.u_ram0.rdata[1]$_DFF_P_/Q to u_fitter.u_residual.phase_q[1]$_DFF_P_/D; 4 of 14008 endpoints miss, by 0.004763 ns in all
+
+The worst setup path launches from a gated butterfly register clocked at
+3.52 ns and is captured by a free register at 3.04 ns, so 0.48 ns of the
+tree's skew works against it.
+
+Cause
+-----
+
+On R20's tree the 6,005 core_clk registers are clocked between 3.07 and
+4.67 ns (runs/r20_clock_tree.txt). The tree builder balanced the 120 clock
+gates' branches against the free registers by up to eight delay buffers
+above the free registers, and the trunk from the pin took 1.17 ns to the
+root. The post-route rounds then delayed gates and single registers as
+useful skew. A trial of the old clock stage on 0.1.4, on the RTL of release
+1.1, read -1.52 ns after the tree, on a solver path whose capture clock came
+0.95 ns after its launch, and hold repair had put four delay cells of 0.67 ns
+each into that path's carry chain.
+
+The flow's estimates were fitted to sign-off's extraction of R20's 52,064
+routed nets before repair (runs/r20_rc_calibration.txt). The platform's
+Metal5 capacitance is 0.086 fF/um against 0.190 extracted, and its wire
+resistances are 1.4 to 5.8 times the extracted ones. On nets above 100 fF
+the global-route estimate read 0.67 of the extracted capacitance, and 0.96
+with the fitted values.
+
+Fix
+---
+
+- Every stage reads the kit's Liberty (flow/config.mk, flow/scripts/flow_setup.tcl,
+  flow/scripts/handoff.tcl, scripts/handoff_readback_sta.tcl).
+- The clock stage builds both trees from the floorplan (flow/scripts/clock_plan.tcl,
+  design plan section Clock trees): trunk from the west pin to the root in the
+  channel, band and quarter branches, tips of up to eight group roots, and
+  below each gate or stand-in buffer a driver, mid buffers and leaf buffers.
+  Groups that come out late move up a level, early groups are padded into a
+  0.55 ns window, and the SRAM taps are set after that.
+- The flow's wire and via values are the fitted ones (design plan, section
+  Parasitic estimates).
+- The post-route repair delays a gate or register only while its registers
+  stay below 3.4 ns and within 0.7 ns of the earliest.
+- The fitter solver's partial products are summed as a balanced tree of ten
+  terms instead of a chain of sixteen adds (rtl/rla_fit_solver.sv). The chain
+  was the worst path at global route on a trial with the planned tree, -0.81
+  ns on the flow's estimate (u_fitter.u_solver.chunk_data_q[6] to low_q[30]).
+  The locked bench, coverage and mutants pass on the new RTL
+  (``--only lock,design,bench,coverage,mutants``, 5 of 5). A Yosys equivalence
+  proof of the old and new solver did not finish within 15 minutes and
+  decides nothing.
+- The first repair round's incremental route stopped on R20 and R21 with
+  DRT-1231 because three SRAMs placed at y = 518.3 um have their pins across
+  the global-route cell line at 518.4 um. Their pin wires end on the line,
+  the access points lie 0.03 um above it, and a guides-tiles worker cut to one
+  such guide finds a touched pin with no access point inside. Cutting the
+  7 um straps back to the pin edge changed nothing on a reproduction of R20's
+  round. Each guide that ends on a line through an SRAM pin is now carried one
+  cell further (flow/scripts/eco.tcl), and the reproduction then routed with
+  no violation.
+- host_rst_n gets a buffer of its own at its pin, as core_rst_n has.
+
+Clock-stage trials
+------------------
+
+The tree was judged at the clock stage before the full runs, each trial on
+a placement on 0.1.4 of the RTL of release 1.1 and read on the flow's own
+estimate at slow. Trial A ran the whole flow to global route with the old
+clock stage; the others ran the clock stage alone on the placed database of
+a second run to global route (trial D), which carried the fitted estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Tree
+     - core_clk insertion, skew
+     - Setup after the tree, at global route
+   * - A
+     - tree builder (release 1.1)
+     - 3.328 to 5.022 ns, 1.694 ns
+     - -1.52 ns, -1.12 ns
+   * - B
+     - planned, binary branches at the midpoint of their children
+     - 2.868 to 5.468 ns, 2.600 ns (308 repeaters on detours round the macros)
+     - not read
+   * - C
+     - binary, then quarter branches at the centre of their roots, every
+       group padded to the latest group's mean
+     - latest group mean 4.18 ns, then 3.50 ns, with 1,390 and 1,111 pad
+       buffers; 2.233 to 3.646 ns unpadded
+     - not read
+   * - D
+     - quarter branches, driver beside the gate, late groups moved up,
+       padding after the SRAM taps
+     - 2.982 to 3.979 ns, 0.997 ns, SRAM leads up to 1.59 ns
+     - -0.17 ns, -0.81 ns
+   * - E
+     - as D, leaves and mids within a band, padding into a 0.65 ns window
+       before the SRAM taps
+     - 2.314 to 3.102 ns, 0.787 ns, leads 0.559 to 0.918 ns
+     - not read
+   * - R22
+     - as E with a 0.55 ns window, and the solver's adder tree
+     - 2.278 to 3.041 ns, 0.763 ns; on sign-off's extraction of the routed
+       layout 2.035 to 2.732 ns, 0.697 ns
+     - +0.01 ns, -0.32 ns
+
+In trial B a mid buffer stood at the centroid of leaves in both bands and
+the repeaters between them ran round the macro block; in trial D a group's
+mid stood in the lower band with one of its leaves in the upper. Both led to
+the band rule for leaves and mids.
