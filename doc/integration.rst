@@ -9,17 +9,15 @@ the host clock. Its behaviour at the ports is specified in the Cleobury-RLA
 interface specification, and its implementation in the Cleobury-RLA design
 plan.
 
-Figures name the run that produced them. Run R20 is `make signoff` from an
-empty folder at commit 0492b1f and is the database of release 1.1; its grid
-feeds every strap at both ends and has 7 um Metal5 straps over the SRAMs.
-Runs R18 and R19 (commits ea91942 and f587702) are the same design with 5 um
-SRAM straps. Run R14 (commit d5dee74) was the database of
-release 1.0, with the same RTL and an earlier grid. Its RTL is that of commit
-e5f4f87 with the host decoder's state encoding kept in synthesis; its
-floorplan keeps the channels between macros free of logic. Figures still
-named R14, R9 or R7 below were not read again on R20. The power over the
-whole sustained run is that of run R5, since the later sign-offs judge the
-peak window only.
+Figures name the run that produced them. Run R22 is `make signoff` from an
+empty folder at commit 631b754 and is the database of release 1.2. It is
+built and signed off with the kit's own standard-cell Liberty, revision 0.1.4,
+and its clock trees are planned from the floorplan. Run R20 (commit 0492b1f)
+was the database of release 1.1, built on the platform's revision 0.1.3 with
+the same grid. Run R14 (commit d5dee74) was the database of release 1.0, with
+an earlier grid. Figures still named R14, R9 or R7 below were not read again
+on R22. The power over the whole sustained run is that of run R5, since the
+later sign-offs judge the peak window only.
 
 Outline and layers
 ------------------
@@ -179,17 +177,16 @@ core_clk and 0.3 ns on host_clk, and 0.05 ns for hold on both.
 The table gives the insertion delay from the clock port to every clock pin
 inside the block (registers, clock gates and SRAMs), as OpenSTA reads the
 hand-off netlist with each corner's SPEF and the constraints' 5% derates. The
-SRAM clock pins are clocked ahead of their read registers on purpose (0.45 to
-0.84 ns at slow in run R20, where the design plan asks 0.5 to 1.0 ns), and the
-clock gates ahead of the registers behind them, which widens
-the spread of core_clk. The shift mode differs from the functional one only in
-its period and case analysis. In run R20 it gave the same insertion delays and
-setup skews at every corner, and core_clk's hold skew came to -1.685, -1.059
-and -0.726 ns at slow, typical and fast.
-The hand-off Liberty carries its own insertion delay of each clock as
+SRAM clock pins are clocked ahead of their read registers on purpose (0.53 to
+0.93 ns at slow in run R22, within the design plan's 0.5 to 1.0 ns), and the
+clock gates four buffers ahead of the registers behind them, which widens the
+spread of core_clk beyond the registers' own skew of 0.697 ns at slow. The
+shift mode differs from the functional one only in its period and case
+analysis, and in run R22 it gave the same insertion delays and skews at every
+corner. The hand-off Liberty carries its own insertion delay of each clock as
 min_clock_tree_path and max_clock_tree_path.
 
-.. list-table:: Clock insertion delay and skew in func (run R20, make handoff-readback)
+.. list-table:: Clock insertion delay and skew in func (run R22, make handoff-readback)
    :header-rows: 1
 
    * - Clock
@@ -199,44 +196,50 @@ min_clock_tree_path and max_clock_tree_path.
      - Hold skew
    * - core_clk
      - slow
-     - 2.259 to 4.665 ns
-     - 2.023 ns
-     - -1.759 ns
+     - 1.132 to 2.727 ns
+     - 1.733 ns
+     - -1.270 ns
    * - core_clk
      - typical
-     - 1.406 to 2.888 ns
-     - 1.346 ns
-     - -1.100 ns
+     - 0.717 to 1.745 ns
+     - 1.200 ns
+     - -0.832 ns
    * - core_clk
      - fast
-     - 0.944 to 1.912 ns
-     - 0.963 ns
-     - -0.733 ns
+     - 0.492 to 1.193 ns
+     - 0.884 ns
+     - -0.588 ns
    * - host_clk
      - slow
-     - 0.904 to 1.355 ns
-     - 0.728 ns
-     - -0.495 ns
+     - 0.886 to 1.284 ns
+     - 0.957 ns
+     - -0.469 ns
    * - host_clk
      - typical
-     - 0.565 to 0.850 ns
-     - 0.569 ns
-     - -0.332 ns
+     - 0.556 to 0.817 ns
+     - 0.713 ns
+     - -0.326 ns
    * - host_clk
      - fast
-     - 0.377 to 0.564 ns
-     - 0.475 ns
-     - -0.234 ns
+     - 0.374 to 0.546 ns
+     - 0.577 ns
+     - -0.233 ns
 
 The skew columns are OpenSTA's report_clock_skew, the worst difference in
 clock arrival between the launching and capturing clock pins of a timed path,
-uncertainty and reconvergence included. In run R20 at slow the worst setup
-pair of core_clk is a fitter register (u_fitter.p_value_q[2]) and the clock
+uncertainty and reconvergence included. In run R22 at slow the worst setup
+pair of core_clk is a fitter register (u_fitter.buf_wr_index[7]) and the clock
 pin of the phase SRAM u_phase.u_ram3, which is clocked ahead of its read
-registers on purpose, and its worst hold pair the core reset synchronizer's
-output register and a detector threshold register
-(u_detect.stop_threshold_q[10]). The block's own hold slack is +0.030 ns at
-fast on the views as read back, and its setup slack +0.211 ns at slow.
+registers on purpose, and its worst hold pair that SRAM's clock pin and one of
+its read registers. The block's own setup slack on the views as read back is
++0.207 ns at slow, and its hold slack +0.015 ns at fast.
+
+Both revisions of the kit's standard-cell Liberty give timing that passes.
+Sign-off on revision 0.1.4, with which the block is built, reads setup
++0.1874 ns at slow and hold +0.0145 ns at fast. The same layout timed on the
+platform's revision 0.1.3 reads +0.4222 ns and +0.0324 ns. The chip may time
+the block with either revision, and the hand-off views are written with
+0.1.4.
 
 Resets
 ------
@@ -304,7 +307,7 @@ from their pins to the flops, bypassing the synchronizers, so the chip must
 hold core_rst_n and host_rst_n high during shift and capture. The SRAMs are
 not covered by scan, and their BIST ports are tied off inside the block.
 
-.. list-table:: Scan chains (run R20, as stitched)
+.. list-table:: Scan chains (run R22, as stitched)
    :header-rows: 1
 
    * - Chain
@@ -432,11 +435,18 @@ grid up to the feed points adds to it, so the chip's IR budget must leave that
      - 72.75 mW
      - 27.91 mW
      - 60.6 mA, 75.8 mA at 1.25 times
+   * - peak window of the sustained run
+     - R22
+     - 62.79 mW
+     - 27.91 mW
+     - 52.3 mA, 65.4 mA at 1.25 times
 
 The peak window is defined in the Cleobury-RLA design plan, section Power
 grid. The SRAM share comes from the kit's Liberty models and is an estimate.
-Run R20 gives a static drop of 0.33% on VDD and 0.37% on VSS at the peak-window
-power, 0.41% and 0.46% at 1.25 times it (R14: 0.52% and 0.84%).
+Run R22 gives a static drop of 0.33% on VDD and 0.30% on VSS at the
+peak-window power, 0.42% and 0.37% at 1.25 times it (R20: 0.41% and 0.46%).
+Its planned clock trees draw 11.10 mW of the peak-window power, against
+21.29 mW on R20.
 
 Hand-off views
 --------------
@@ -476,12 +486,9 @@ cut resistances. The kit's rules are nominal, so the slow and fast files scale
 the capacitance by 1.113 and 0.887, the spread of the kit's max and min rule
 sets against their own nominal set. The resistance is not scaled, as in the
 block's sign-off, although those rule sets also differ by 22.7% in metal
-resistance. The Liberty models, and the read-back below, use revision 0.1.3 of
-the kit's standard-cell Liberty, the one in the flow's platform with which the
-block was built and signed off. Read with revision 0.1.4 from the kit itself,
-the hand-off netlist of run R7 misses setup at slow by 0.548 ns instead of
-0.188 ns, and hold at fast is left with 0.000 ns of slack where it otherwise
-has 33 ps. The chip must therefore time the block with revision 0.1.3.
+resistance. The Liberty models, and the read-back below, use revision 0.1.4
+of the kit's standard-cell Liberty, from the kit itself, with which the block
+is built and signed off.
 
 `make handoff-readback` reads the views back as chip integration does.
 OpenROAD reads the kit's technology LEF, the block's LEF and the three Liberty
@@ -496,14 +503,15 @@ runs/handoff_readback.txt.
 Sign-off status
 ---------------
 
-Run R20's sign-off ends SIGNOFF PASS: every check of the sign-off command
-passes, setup (+0.1972 ns at slow), hold, slew and capacitance, the
-RTL-to-netlist check, DRC and LVS among them. Every one of the project's own
-checks passes too, electromigration at 1.25 times the peak-window power and
-the wires from the clock and reset pins included, and the pending list is
-empty. On R20's routed layout three SRAMs lead their read registers by less
-than the design plan's 0.5 ns at slow (0.450 to 0.494 ns); their read paths
-keep at least 0.921 ns of setup slack (README, section Targets and results).
+Run R22's sign-off ends SIGNOFF PASS: every check of the sign-off command
+passes, setup (+0.1874 ns at slow), hold, slew and capacitance, the
+RTL-to-netlist check, DRC and LVS among them, all on revision 0.1.4 of the
+kit's cell Liberty. Every one of the project's own checks passes too, the
+clock check (core_clk insertion, register skew and SRAM leads),
+electromigration at 1.25 times the peak-window power and the wires from the
+clock and reset pins included, and the pending list is empty. host_rst_n's
+first cell stands 27.5 um from its pin, inside the 30 um limit (README,
+section Targets and results).
 
 Known limits
 ------------

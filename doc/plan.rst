@@ -810,7 +810,11 @@ Constraints and sign-off
 ------------------------
 
 There is one level, cleobury_rla. Its sign-off configuration
-signoff/cleobury_rla.toml includes the locked signoff/cleobury_rla.limits.toml,
+signoff/cleobury_rla.toml times the three corners with the kit's own
+standard-cell Liberty, revision 0.1.4, which every stage of the flow reads as
+well. A second configuration, signoff/cleobury_rla_rev013.toml, times the same
+layout on the platform's revision 0.1.3 and must pass too, so that the chip
+may use either. Both include the locked signoff/cleobury_rla.limits.toml,
 which holds the clocks, port budgets, the IR limit, the routing layers and the
 throughput goal. The constraints are written per mode in constraints/func.sdc
 and constraints/shift.sdc and arranged by clock and interface. Port delays are
@@ -940,6 +944,11 @@ The placement estimate has one value for all layers: 0.177 fF/um from the
 layer mix of R20's nets, and 3.01 ohm/um for signal nets and 1.86 ohm/um for
 clock nets, which spread the via resistance (0.128 and 0.071 vias per um) over
 the routed length.
+
+With these values the routed database must meet setup to -0.15 ns or better at
+slow on sign-off's extraction before any repair round, at most two repair
+rounds may change anything, and the final setup slack at slow in func must be
++0.10 ns or more.
 
 Arithmetic
 ----------

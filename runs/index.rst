@@ -421,8 +421,46 @@ area without the macros (1,128,218 um2).
      - 0 (sign-off)
      - 872,148 with tree, repair and decap
      - r20_r21_release.rst
+   * - A to E
+     - uncommitted work towards 631b754 (trials of the clock stage)
+     - flow to global route (A, D) or the clock stage alone (B, C, E) on a
+       placement on the kit's Liberty 0.1.4 of release 1.1's RTL, read on the
+       flow's estimates
+     - -1.52 (A) to +0.01 after the tree
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - r22_r23_release.rst
+   * - R22
+     - 631b754 (kit Liberty 0.1.4 in every stage, planned clock trees,
+       fitted estimates, solver adder tree); release 1.2
+     - `make signoff THREADS=7` from an empty folder in a clean clone, beside
+       R23: SIGNOFF PASS on 0.1.4, recorded in signoff.csv; timing on 0.1.3
+       passes; every project check passes; `signoff run --release` at
+       d22d5af on its database: SIGNOFF PASS
+     - +0.1874 (sign-off, func slow), the same before repair
+     - 0
+     - +0.0145 at fast, passes in both modes
+     - 0
+     - 0 (sign-off)
+     - 842,994 with tree, repair and decap
+     - r22_r23_release.rst
+   * - R23
+     - 631b754
+     - `make signoff THREADS=7` from an empty folder in a clean clone, beside
+       R22: SIGNOFF PASS; every project check passes; final database
+       identical to R22's
+     - +0.1874 (sign-off, func slow)
+     - 0
+     - +0.0145 at fast, passes in both modes
+     - 0
+     - 0 (sign-off)
+     - 842,994 with tree, repair and decap
+     - r22_r23_release.rst
 
-signoff.csv holds the figures that `signoff run --record` wrote for run R20.
+signoff.csv holds the figures that `signoff run --record` wrote for run R22.
 r5_clock_tree.txt is the clock-tree report that flow/scripts/cts.tcl writes
 after the tree is built (placement estimates), copied from R5's build folder;
 r7_clock_tree.txt is flow/scripts/clock_report.tcl (since replaced by
@@ -439,5 +477,16 @@ clock_report.tcl on those runs' final databases with the parasitics of their
 sign-off runs, r18_checks.txt, r19_checks.txt and r20_checks.txt excerpts of
 their project checks, and r14_em_split.txt the current split of R14's worst grid items
 (scripts/em_split.py).
+r22_clock_tree.txt is `make check-clock` on R22 (scripts/check_clock.tcl, the
+final database with the parasitics of R22's sign-off run, one corner a
+session), and r20_clock_rev014.txt the same script on R20's final database
+with its own sign-off parasitics. r22_peak_em.txt is `make check-em` on R22,
+r22_checks.txt an excerpt of its project checks and of the timing run on the
+platform's Liberty 0.1.3, r20_rev014_timing.txt the worst paths of R20's
+database timed on 0.1.4 and on 0.1.3, r20_r22_electrical.txt the slew and
+capacitance misses before the first repair round of R20 and R22 by cause
+(scripts/electrical_causes.tcl), and r20_rc_calibration.txt the fit of the
+flow's wire values to R20's extraction (scripts/rc_calibrate.tcl and
+scripts/rc_fit.py).
 The layout pictures come from flow/scripts/layout_image.py at the end of the
 GDS stage.

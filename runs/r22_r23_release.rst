@@ -130,3 +130,130 @@ In trial B a mid buffer stood at the centroid of leaves in both bands and
 the repeaters between them ran round the macro block; in trial D a group's
 mid stood in the lower band with one of its leaves in the upper. Both led to
 the band rule for leaves and mids.
+
+Runs
+----
+
+R22 is ``make signoff THREADS=7`` at commit 631b754 in a clean clone with an
+empty build folder, and R23 the same commit and thread count started beside
+it in the same minute. Both end SIGNOFF PASS with 29 checks passing, and
+every project check passes. Their final databases are identical byte for
+byte, and the 93 figures of their sign-off reports are equal except the RTL
+simulation's wall time (5.3 and 7.0 s). Their GDS files differ only in the
+time stamps that KLayout writes. `signoff run --release` on R22's database
+at the record commit d22d5af ends SIGNOFF PASS with 30 checks, record among
+them (18 of 18 items), in 16 min.
+
+::
+
+    SIGNOFF PASS cleobury_rla: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS cleobury_rla: 30 passed; not applicable: frozen, rebuilt, levels, faults   (--release, d22d5af)
+    figures: period_ns=8.474 setup_slack_ns=0.42217 hold_slack_ns=0.032442 ...   (revision 0.1.3, --only timing)
+    PASS clock: core_clk insertion, register skew and sram leads within their limits
+    PASS em: every strap and via below its limit, and the drop within 2%
+
+The routed database before any repair round already meets setup and hold on
+sign-off's extraction (+0.1874 and +0.0145 ns). Its three slew and
+capacitance misses are two phase-SRAM data outputs on 237 and 259 um of wire
+and one address driver (runs/r20_r22_electrical.txt, against 38 on R20, 28
+of them small drivers on long wires). The first round mended them and routed
+the 7 nets it touched incrementally, and the four rounds after it found
+nothing to repair.
+
+.. list-table:: R20 against R22, slow corner in func unless named
+   :header-rows: 1
+
+   * - Figure
+     - R20 (0492b1f)
+     - R22 (631b754)
+   * - Standard-cell Liberty of the flow and sign-off
+     - 0.1.3
+     - 0.1.4
+   * - Setup before the first repair round
+     - -0.773 ns (0.1.3)
+     - +0.1874 ns
+   * - Setup, final
+     - +0.1972 ns on 0.1.3, -0.1626 ns on 0.1.4
+     - +0.1874 ns on 0.1.4, +0.4222 ns on 0.1.3
+   * - Setup in shift
+     - +1.844 ns (0.1.3)
+     - +3.138 ns
+   * - Hold, worst (fast)
+     - +0.0306 ns on 0.1.3, -0.0026 ns on 0.1.4
+     - +0.0145 ns on 0.1.4, +0.0324 ns on 0.1.3
+   * - core_clk insertion and skew, slow
+     - 3.097 to 4.705 ns, 1.608 ns
+     - 2.035 to 2.732 ns, 0.697 ns
+   * - core_clk insertion and skew, typical
+     - 1.931 to 2.911 ns, 0.980 ns
+     - 1.303 to 1.745 ns, 0.442 ns
+   * - core_clk insertion and skew, fast
+     - 1.146 to 1.707 ns, 0.560 ns
+     - 0.775 to 1.039 ns, 0.264 ns
+   * - host_clk insertion and skew, slow
+     - 1.012 to 1.374 ns, 0.362 ns
+     - 1.012 to 1.286 ns, 0.275 ns
+   * - SRAM leads, slow
+     - 0.458 to 0.852 ns, two below 0.5 ns
+     - 0.527 to 0.928 ns
+   * - Peak-window power, of it the clock network
+     - 72.75 mW, 21.29 mW
+     - 62.79 mW, 11.10 mW
+   * - Repair rounds that changed anything, their times
+     - 2: 1,288 s (full reroute after DRT-1231) and 349 s
+     - 1: 587 s (7 nets, incremental)
+   * - Drop at 1.25 times the peak power, VDD and VSS
+     - 0.41% and 0.46%
+     - 0.42% and 0.37%
+   * - Worst rail via stack, of the 70% share (of the LEF limit)
+     - VDD 81.6% (57.1%), VSS 85.3% (59.7%)
+     - VDD 76.8% (53.8%), VSS 81.5% (57.1%)
+   * - Worst TopVia1 array, of the 70% share
+     - 59.5%
+     - 50.8%
+   * - Cells placed, cell area
+     - 52,662, 872,102 um2
+     - 51,004, 842,994 um2
+   * - host_rst_n's first cell from its pin
+     - 28.0 um
+     - 27.5 um
+
+R20's insertion, skew and leads on 0.1.4 come from scripts/check_clock.tcl on
+its final database with its own sign-off parasitics (runs/r20_clock_rev014.txt),
+and R22's from ``make check-clock`` (runs/r22_clock_tree.txt). The check
+fails on R20's database, as it must on a bad input, and ``make
+check-clock-bad`` shows it failing on R22's database with ten buffers added at
+one register's clock pin. Electromigration is at 1.25 times each run's own
+peak power (runs/r22_peak_em.txt).
+
+R22 took 2 h 5 min beside R23: synthesis 1 min, floorplan and grid 20 s,
+placement 3 min, the clock stage 8 min, global route 4 min, detailed route
+14 min, the repair rounds 19 min with their sign-off timing runs, GDS and
+hand-off views 2 min, sign-off 65 min (DRC 3,913 s of it), the timing run on
+revision 0.1.3 2.5 min and the project's checks, read-back and port wires
+4 min.
+
+Not met or not checked
+----------------------
+
+- host_rst_n's first cell stands 27.5 um from its pin by wire, within the
+  30 um of the port-wire check but not beside the pin as the other three
+  (21.6 to 23.5 um). Its own pin buffer was legalized a row below the pin's
+  row, whose site at the core's edge holds an output port's buffer of the
+  same width. Swapping the two after the tree gave a legal placement on R22's
+  placed database, but the swap is not in the flow, since it needs a new full
+  run.
+- The Yosys equivalence proof of the solver's old and new partial-product
+  sum did not finish in 15 minutes. The bench, coverage, mutants, gate
+  simulation and sign-off's RTL-to-netlist check pass on the new RTL.
+- The hold margin at fast is 14.5 ps, read at u_host.u_ram_log's input from
+  u_fitter.log_entry[10].
+- ``make checks-bad`` and ``make handoff-readback-bad`` on R22 showed every
+  check failing on its bad input, but check-em-bad itself failed: its check
+  flagged the raised Via4 array as it must, at 10.0002 mA where the test
+  expected the message to name exactly 10.0000 mA (R20's value, the array's own
+  current being added to the 8 mA). The expected message now accepts any
+  current from 10 mA, and the test then passes on R22.
+- The butterfly's complex multiply was not changed: with the planned tree no
+  path through it misses, and the worst setup path before repair is in the
+  residual pass (u_fitter.u_residual.read_segment[1] to rate_q[35]).

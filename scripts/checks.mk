@@ -45,7 +45,7 @@ check-em-bad:
 	rm -rf $(CHECKS_BUILD)/em_bad
 	$(or $(PYTHON_EXE),python3) tests/cases/em_raise_via.py $(EM_SIGNOFF)/ir $(CHECKS_BUILD)/em_bad/ir
 	EM_SIGNOFF=$(EM_SIGNOFF) EM_IR=$(CHECKS_BUILD)/em_bad/ir EM_OUT=$(CHECKS_BUILD)/em_bad scripts/expect_fail.sh check-em-bad \
-	  "FAIL em: VDD Via4 worst via [0-9]+ cuts, 10.0000 mA" $(CHECKS_BUILD)/em_bad/check.log scripts/check_em.sh
+	  "FAIL em: VDD Via4 worst via [0-9]+ cuts, 10\.[0-9]+ mA" $(CHECKS_BUILD)/em_bad/check.log scripts/check_em.sh
 
 # clock insertion, register skew and sram leads of the final layout on sign-off's extraction; the
 # slow corner is judged, typical and fast are reported
