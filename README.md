@@ -14,8 +14,9 @@ corners: the sign-off command ends **SIGNOFF PASS**, every one of the project's
 own checks passes, the new clock check and electromigration at 1.25 times the
 peak-workload power among them, the pending list is empty, and `signoff run
 --release` passes on R22's database. The same layout also passes a timing-only
-sign-off on the platform's older revision 0.1.3. One item is left: host_rst_n's first cell stands 27.5 um from its pin, inside
-the 30 um limit but not beside the pin as the other three (see Open below).
+sign-off on the platform's older revision 0.1.3. One item is left:
+host_rst_n's first cell stands 27.5 um from its pin, inside the 30 um limit
+but not beside the pin as the other three (see Open below).
 
 ![routed layout, run R22](runs/r22_layout.png)
 
@@ -33,12 +34,13 @@ commit 631b754 and an empty build folder, with run R23 (the same commit and
 thread count) started beside it in the same minute. The release commits
 (d22d5af and the one that carries this README) differ from 631b754 only in
 documents, run records, the record of R22's figures and the message that
-check-em-bad expects, so every stage of the flow hashes the same inputs. R22's sign-off, recorded in runs/signoff.csv,
-ends **SIGNOFF PASS**: 29 checks pass, among them setup, hold, slew and
-capacitance, clocks, the RTL-to-netlist check, equivalence, gatesim, DRC,
-LVS, routing, antenna, coverage, mutants, power and IR, and frozen, rebuilt,
-levels, faults and record have nothing to judge. The timing-only run on
-revision 0.1.3 passes its 8 timing checks. The project's own checks all pass
+check-em-bad expects, so every stage of the flow hashes the same inputs.
+R22's sign-off, recorded in runs/signoff.csv, ends **SIGNOFF PASS**: 29 checks
+pass, among them setup, hold, slew and capacitance, clocks, the RTL-to-netlist
+check, equivalence, gatesim, DRC, LVS, routing, antenna, coverage, mutants,
+power and IR, and frozen, rebuilt, levels, faults and record have nothing to
+judge. The timing-only run on revision 0.1.3 passes its 8 timing checks. The
+project's own checks all pass
 (runs/r22_checks.txt, runs/r22_peak_em.txt, runs/r22_clock_tree.txt): the
 four-state simulation, the scan shift through all eight chains,
 electromigration and drop, the TopMetal2 check, the clock check, the read-back
