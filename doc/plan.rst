@@ -583,9 +583,9 @@ the branches differ only in their wires. What is left of that difference is
 taken out by buffers at the group roots.
 
 core_clk enters on the west edge at y = 1,292.8 um, beside the upper macro row.
-A 16-drive buffer stands at the pin, and the trunk runs from it down the west
-column and along band 1 to the root in the vertical channel at (1,198.7,
-710.6) um, midway between the two logic bands. The root feeds one branch to
+A 16-drive buffer stands at the pin, and the trunk runs from it east along
+band 1 and down the vertical channel to the root at (1,198.7, 710.6) um,
+midway between the two logic bands. The root feeds one branch to
 each band. Each band branch quarters its part of the band by register count,
 and each quarter does so again, so that 32 tips at most each feed up to eight
 group roots. A branch or tip buffer stands at the centre of the group roots
