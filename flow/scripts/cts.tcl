@@ -601,6 +601,67 @@ proc face_port {port} {
   $inst setPlacementStatus FIRM
   puts "port $port: [$inst getName] [$inst getOrient], input [format %.2f [expr {([lindex [$iterm getAvgXY] 1] - $pin_x) / double([$block getDbUnitsPerMicron])}]] um from the pin in x"
 }
+# the cell at a port takes the site at the core's edge in the row of the port's pin, changing places
+# with the cell of the same width that stands there; on run R22 an output port's buffer held that
+# site, and host_rst_n's buffer was legalized a row lower, 27.5 um from its pin by wire
+proc claim_pin_site {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  set cell ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      set cell [$iterm getInst]
+    }
+  }
+  set width [[$cell getMaster] getWidth]
+  set site ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$pin_y < [$box yMin] || $pin_y >= [$box yMax]} continue
+    if {$pin_x > [$box xMax]} {
+      set candidate [list [expr {[$box xMax] - $width}] [$box yMin] [$row getOrient] [expr {$pin_x - [$box xMax]}]]
+    } elseif {$pin_x < [$box xMin]} {
+      set candidate [list [$box xMin] [$box yMin] [$row getOrient] [expr {[$box xMin] - $pin_x}]]
+    } else {
+      continue
+    }
+    if {$site eq "" || [lindex $candidate 3] < [lindex $site 3]} {
+      set site $candidate
+    }
+  }
+  if {$site eq ""} {
+    puts "port $port: no row at its pin"
+    return
+  }
+  lassign $site x y orient
+  lassign [$cell getLocation] cell_x cell_y
+  if {$cell_x == $x && $cell_y == $y} {
+    puts "port $port: [$cell getName] already at its pin's site"
+    return
+  }
+  set holder ""
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMin] <= $x && [$box xMax] > $x && [$box yMin] == $y} {
+      set holder $inst
+    }
+  }
+  if {$holder eq "" || [[$holder getMaster] getWidth] != $width || [$holder getPlacementStatus] ni {PLACED}} {
+    puts "port $port: site at its pin held by [expr {$holder eq "" ? "nothing placed" : [$holder getName]}], left as it is"
+    return
+  }
+  set holder_orient [$holder getOrient]
+  set cell_orient [$cell getOrient]
+  $holder setOrient $cell_orient
+  $holder setLocation $cell_x $cell_y
+  $cell setOrient $holder_orient
+  $cell setLocation $x $y
+  puts "port $port: [$cell getName] takes the site at its pin from [$holder getName]"
+}
+foreach port {core_rst_n host_rst_n} {
+  claim_pin_site $port
+}
 foreach port {core_clk host_clk core_rst_n host_rst_n} {
   face_port $port
 }
