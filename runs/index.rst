@@ -459,6 +459,29 @@ area without the macros (1,128,218 um2).
      - 0 (sign-off)
      - 842,994 with tree, repair and decap
      - r22_r23_release.rst
+   * - R24
+     - c009228 (each reset's pin buffer takes the site at its pin)
+     - `make signoff THREADS=7` from an empty folder in a clean clone, beside
+       R25: SIGNOFF PASS; every project check passes; host_rst_n 21.6 um
+     - +0.1959 (sign-off, func slow), the same before repair
+     - 0
+     - +0.0144 at fast, passes in both modes
+     - 0
+     - 0 (sign-off)
+     - 842,994 with tree, repair and decap
+     - r22_r23_release.rst
+   * - R25
+     - c009228
+     - `make signoff THREADS=7` from an empty folder in a clean clone, beside
+       R24: SIGNOFF PASS; every project check passes; final database
+       identical to R24's
+     - +0.1959 (sign-off, func slow)
+     - 0
+     - +0.0144 at fast, passes in both modes
+     - 0
+     - 0 (sign-off)
+     - 842,994 with tree, repair and decap
+     - r22_r23_release.rst
 
 signoff.csv holds the figures that `signoff run --record` wrote for run R22.
 r5_clock_tree.txt is the clock-tree report that flow/scripts/cts.tcl writes

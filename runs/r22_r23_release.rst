@@ -236,13 +236,11 @@ revision 0.1.3 2.5 min and the project's checks, read-back and port wires
 Not met or not checked
 ----------------------
 
-- host_rst_n's first cell stands 27.5 um from its pin by wire, within the
-  30 um of the port-wire check but not beside the pin as the other three
+- On R22 host_rst_n's first cell stands 27.5 um from its pin by wire, within
+  the 30 um of the port-wire check but not beside the pin as the other three
   (21.6 to 23.5 um). Its own pin buffer was legalized a row below the pin's
-  row, whose site at the core's edge holds an output port's buffer of the
-  same width. Swapping the two after the tree gave a legal placement on R22's
-  placed database, but the swap is not in the flow, since it needs a new full
-  run.
+  row, whose site at the core's edge holds an output port's buffer of the same
+  width. Runs R24 and R25 (below) take that site after the tree.
 - The Yosys equivalence proof of the solver's old and new partial-product
   sum did not finish in 15 minutes. The bench, coverage, mutants, gate
   simulation and sign-off's RTL-to-netlist check pass on the new RTL.
@@ -257,3 +255,27 @@ Not met or not checked
 - The butterfly's complex multiply was not changed: with the planned tree no
   path through it misses, and the worst setup path before repair is in the
   residual pass (u_fitter.u_residual.read_segment[1] to rate_q[35]).
+
+Runs R24 and R25: host_rst_n at its pin
+---------------------------------------
+
+Commit c009228 adds one step to the clock stage after release 1.2's runs:
+each reset's pin buffer changes places with the cell of the same width that
+holds the site at the core's edge in the row of its pin (flow/scripts/cts.tcl).
+On R22's placed database the swap gave a clean placement check. R24 and R25
+are ``make signoff THREADS=7`` at c009228, side by side from empty folders.
+
+::
+
+    port host_rst_n: host_rst_n_pin_buffer18857 takes the site at its pin from output18823
+    host_rst_n: first cell host_rst_n_pin_buffer18857 (sg13g2_buf_4) at 21.6 um from the pin, wire 21.5 um, loads 1
+
+The two runs end as R22 and R23 do, with identical final databases: SIGNOFF
+PASS with 29 checks, and every project check passing. The clock tree is R22's
+(2.278 to 3.041 ns and 0.763 ns at the clock stage), setup is +0.1959 ns
+before and after the one repair round that changed anything (7 nets), and hold
++0.0144 ns (+0.4225 and +0.0323 ns on revision 0.1.3). Their sign-off figures
+equal each other's except the RTL simulation's wall time, and equal R22's but
+for setup, hold, clock skew (0.658 ns) and power (62.79 mW, the same to 0.01 mW).
+R24 took 2 h 17 min. The release run, ``signoff run --release``, was made on
+R22 and not on R24.

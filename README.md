@@ -14,9 +14,10 @@ corners: the sign-off command ends **SIGNOFF PASS**, every one of the project's
 own checks passes, the new clock check and electromigration at 1.25 times the
 peak-workload power among them, the pending list is empty, and `signoff run
 --release` passes on R22's database. The same layout also passes a timing-only
-sign-off on the platform's older revision 0.1.3. One item is left:
-host_rst_n's first cell stands 27.5 um from its pin, inside the 30 um limit
-but not beside the pin as the other three (see Open below).
+sign-off on the platform's older revision 0.1.3. The head commit adds one
+step to the clock stage after the release, which puts host_rst_n's first cell
+beside its pin (21.6 um, 27.5 um on R22); runs R24 and R25 of it end SIGNOFF
+PASS with every project check passing (see Status).
 
 ![routed layout, run R22](runs/r22_layout.png)
 
@@ -52,6 +53,17 @@ items, each recorded figure measured again).
 R23 gives the same result. Its final database is identical to R22's byte for
 byte, and its sign-off figures equal R22's except the RTL simulation's wall
 time.
+
+After the release, commit c009228 lets each reset's pin buffer take the site
+at the core's edge in its pin's row, where an output port's buffer of the same
+width stood on R22. Runs R24 and R25 are `make signoff THREADS=7` of it, side
+by side from empty folders. Both end SIGNOFF PASS with 29 checks with every
+project check passing and identical final databases, setup +0.1959 ns and hold
++0.0144 ns, and host_rst_n's first cell 21.6 um from its pin
+(runs/r22_r23_release.rst). The head differs from c009228 only in documents
+and the message that check-em-bad expects.
+The figures below are R22's, the release run; `signoff run --release` was not
+made on R24.
 
 What changed since release 1.1 (runs R20 and R21):
 - Sign-off lists the specification's three corners, each with the kit's own
@@ -122,16 +134,10 @@ technology LEF's DCCURRENTDENSITY at 1.25 times the peak-window power, so
 | No TopMetal2 shape | none | none (check-tm2 on R22's GDS) | R22 |
 | Scan chains | 8, core chains within 10% | 857 or 858 flops on chains 0 to 6, 645 on chain 7; every chain shifts (check-scan) | R22 |
 | Hand-off views read back | no warning, every net annotated | passes in both modes at every corner, on revision 0.1.4; 36 nets without loads, the unread SRAM data bits (runs/r22_checks.txt) | R22 |
-| Clock and reset pin wires | one cell within 30 um of each pin (project check) | 23.5, 23.2, 21.6 and 27.5 um for core_clk, host_clk, core_rst_n and host_rst_n | R22, port-wires |
+| Clock and reset pin wires | one cell within 30 um of each pin (project check) | 23.5, 23.2, 21.6 and 27.5 um for core_clk, host_clk, core_rst_n and host_rst_n; host_rst_n 21.6 um on R24 | R22, R24, port-wires |
 | Repeatable runs | two runs of one commit give the same figures | R22 and R23: identical final databases, equal sign-off figures | R22, R23 |
 
 Open, each with its best figure and cause:
-- host_rst_n's first cell stands 27.5 um from its pin on R22 (R20: 28.0 um),
-  against 21.6 to 23.5 um for the other three. It now has a buffer of its
-  own, but that buffer is legalized a row below the pin's row, because the
-  site at the core's edge in that row holds an output port's buffer of the same
-  width. Swapping the two after the tree gave a clean placement on R22's
-  placed database, but the swap needs a new full run and is not in the flow.
 - The worst hold slack is 14.5 ps at fast, sign-off's 5% OCV included
   (u_fitter.log_entry[10] into the log SRAM's input).
 - The Yosys equivalence proof of the solver's old and new partial-product sum
@@ -177,6 +183,8 @@ Closed:
   clock network's peak power about half of R20's.
 - Estimates that predict the routed layout: the fitted wire values, and one
   repair round that changed seven nets (R22).
+- host_rst_n's first cell beside its pin, 21.6 um as core_rst_n's (R24 at
+  c009228; R22, the release run, had it at 27.5 um, a row below the pin).
 - DRT-1231 in the repair rounds: cause found and removed, the round routes
   incrementally, and two runs of one commit repeat exactly (R22, R23).
 - The grid: every strap fed at both ends, the drop at 0.42% at most at 1.25
