@@ -3,6 +3,7 @@
   "files": [
     "rtl/rla_sync.sv",
     "rtl/rla_reset_sync.sv",
+    "rtl/rla_link_reset.sv",
     "rtl/rla_clock_gate.sv",
     "rtl/rla_sram_512x32.sv",
     "rtl/rla_sram_512x64.sv",

@@ -50,18 +50,20 @@ module cleobury_rla #(
     .rst_n_out (host_rst_sync_n)
   );
 
-  rla_reset_sync u_rst_link_core (
-    .clk       (core_clk),
-    .rst_n_in  (core_rst_n & host_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_link_rst_n)
+  rla_link_reset u_rst_link_core (
+    .clk         (core_clk),
+    .own_rst_n   (core_rst_n),
+    .other_rst_n (host_rst_n),
+    .test_mode   (test_mode),
+    .link_rst_n  (core_link_rst_n)
   );
 
-  rla_reset_sync u_rst_link_host (
-    .clk       (host_clk),
-    .rst_n_in  (core_rst_n & host_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (host_link_rst_n)
+  rla_link_reset u_rst_link_host (
+    .clk         (host_clk),
+    .own_rst_n   (host_rst_n),
+    .other_rst_n (core_rst_n),
+    .test_mode   (test_mode),
+    .link_rst_n  (host_link_rst_n)
   );
 
   // front end and detector

@@ -45,6 +45,12 @@ module rla_averager (
   logic [15:0] value2_q;
   logic [30:0] square_q;
   logic [63:0] sum_q;
+  logic        defer_q;
+  logic [9:0]  defer_index_q;
+  logic [63:0] defer_sum_q;
+  logic        defer_load;
+  logic [1:0]  bank_defer;
+  logic        gclk_defer;
   logic [15:0] magnitude;
   logic [30:0] square;
   logic [63:0] old_word;
@@ -160,6 +166,34 @@ module rla_averager (
     sum_q[39:0]  <= old_word[39:0] + 40'(square_q);
   end
 
+  // a write-back that meets a read of the next pass in its bank waits one cycle. Within a pass
+  // the read and the write of each cycle are in different banks (indices three apart); a pass
+  // that starts two cycles after the last residual of the one before (the least gap, as ramps
+  // start at least N + 1 samples apart) reads indices 0 and 1 in the banks of the write-backs
+  // of N - 2 and N - 1, and each of these is written in the next cycle, when its bank is free
+  assign defer_load = update3_q & (update & (res_index[0] == index3_q[0])
+                                   | defer_q & (defer_index_q[0] == index3_q[0]));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      defer_q <= 1'b0;
+    end else begin
+      defer_q <= defer_load;
+    end
+  end
+
+  rla_clock_gate u_gate_defer (
+    .clk     (clk),
+    .enable  (defer_load),
+    .scan_en (scan_en),
+    .gclk    (gclk_defer)
+  );
+
+  always_ff @(posedge gclk_defer) begin
+    defer_index_q <= index3_q;
+    defer_sum_q   <= sum_q;
+  end
+
   // window: taken ramps counted at their start, closed by W or by a new N once the
   // updates of a taken ramp are written; the next pass may start before they are
   always_ff @(posedge clk or negedge rst_n) begin
@@ -188,7 +222,7 @@ module rla_averager (
     end
   end
 
-  assign draining      = (pass_q & avg_take) | update1_q | update2_q | update3_q;
+  assign draining      = (pass_q & avg_take) | update1_q | update2_q | update3_q | defer_q;
   assign readout_start = (readout_q == R_IDLE) & ~res_start & ~draining & (taken_q != 9'd0) & (close_q | (taken_q >= window_q));
 
   // read-out: one word of each bank in flight, held at the bank output until both halves
@@ -288,13 +322,14 @@ module rla_averager (
     avg_pkt_data <= out_next;
   end
 
-  // bank ports: clear, update read and write, read-out read and zero write
+  // bank ports: clear, update read, waiting write-back, write-back, read-out read and zero write
   for (genvar b = 0; b < 2; b++) begin : g_port
     always_comb begin
-      bank_cs[b]   = 1'b0;
-      bank_we[b]   = 1'b0;
-      bank_zero[b] = 1'b0;
-      bank_addr[b] = index3_q[9:1];
+      bank_cs[b]    = 1'b0;
+      bank_we[b]    = 1'b0;
+      bank_zero[b]  = 1'b0;
+      bank_defer[b] = 1'b0;
+      bank_addr[b]  = index3_q[9:1];
       if (clearing_q) begin
         bank_cs[b]   = 1'b1;
         bank_we[b]   = 1'b1;
@@ -303,6 +338,11 @@ module rla_averager (
       end else if (update & (res_index[0] == 1'(b))) begin
         bank_cs[b]   = 1'b1;
         bank_addr[b] = res_index[9:1];
+      end else if (defer_q & (defer_index_q[0] == 1'(b))) begin
+        bank_cs[b]    = 1'b1;
+        bank_we[b]    = 1'b1;
+        bank_defer[b] = 1'b1;
+        bank_addr[b]  = defer_index_q[9:1];
       end else if (update3_q & (index3_q[0] == 1'(b))) begin
         bank_cs[b] = 1'b1;
         bank_we[b] = 1'b1;
@@ -324,7 +364,7 @@ module rla_averager (
     .cs      (bank_cs[0]),
     .we      (bank_we[0]),
     .addr    (bank_addr[0]),
-    .wdata   (bank_zero[0] ? 64'd0 : sum_q),
+    .wdata   (bank_zero[0] ? 64'd0 : bank_defer[0] ? defer_sum_q : sum_q),
     .rdata   (bank_rdata[0])
   );
 
@@ -334,7 +374,7 @@ module rla_averager (
     .cs      (bank_cs[1]),
     .we      (bank_we[1]),
     .addr    (bank_addr[1]),
-    .wdata   (bank_zero[1] ? 64'd0 : sum_q),
+    .wdata   (bank_zero[1] ? 64'd0 : bank_defer[1] ? defer_sum_q : sum_q),
     .rdata   (bank_rdata[1])
   );
 

@@ -5,7 +5,7 @@ import pathlib
 
 root = pathlib.Path(__file__).resolve().parent.parent
 
-wrappers = ["rla_sync", "rla_reset_sync", "rla_clock_gate",
+wrappers = ["rla_sync", "rla_reset_sync", "rla_link_reset", "rla_clock_gate",
             "rla_sram_512x32", "rla_sram_512x64", "rla_sram_256x32"]
 top = "cleobury_rla"
 rtl = sorted(p.stem for p in (root / "rtl").glob("*.sv"))

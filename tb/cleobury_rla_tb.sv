@@ -138,6 +138,20 @@ module cleobury_rla_tb;
     end
   end
 
+  // s_axis_tready and the m_axis outputs change only on a rising host_clk edge while host_rst_n is high
+  realtime host_rise;
+
+  always @(posedge host_clk)
+    host_rise = $realtime;
+
+  always @(s_axis_tready)
+    if (checking && !test_mode && host_rst_n && $realtime != host_rise)
+      fail($sformatf("s_axis_tready changed to %0d between host_clk edges while host_rst_n was high", s_axis_tready));
+
+  always @(m_axis_tvalid or m_axis_tlast or m_axis_tdata)
+    if (checking && !test_mode && host_rst_n && $realtime != host_rise)
+      fail("an m_axis output changed between host_clk edges while host_rst_n was high");
+
   // stimulus generator
   localparam int SEG_IDLE = 0;
   localparam int SEG_SWEEP = 1;
@@ -2125,6 +2139,24 @@ module cleobury_rla_tb;
     checked("eight malformed configuration packets discarded through tlast and counted, the decoder continues");
     checked("a twiddle load cut by an early tlast leaves the table invalid");
     checked("m_axis_tready toggling every cycle: no duplicate, no lost word");
+
+    // a crossing on the second sample after a complete ramp, so the second residual pass follows the
+    // first one's last residual at once: both ramps are averaged, with every residual of each
+    send_write(REG_LENGTH, 32'd256);
+    send_write(REG_WINDOW, 32'd2);
+    push_tone(4000, 0.02);
+    mark = ramps.size();
+    s = program_segments();
+    push_chirp(256, 0.07, 0.27, 0.0);
+    push_tone(1, 0.02);
+    push_chirp(256, 0.07, 0.27, 0.0);
+    push_tone(400, 0.02);
+    wait_program();
+    wait_results(300, 20000);
+    expect_new_ramps(mark, 2, "crossing on the second sample after a complete ramp");
+    expect_ramp_at(s, 1, "crossing on the second sample after a complete ramp");
+    expect_ramp_at(s + 2, 1, "crossing on the second sample after a complete ramp");
+    checked("a crossing on the second sample after a complete ramp: both ramps averaged, every residual of both in the sums");
   endtask
 
   // ramp length and nominal slope changes
