@@ -64,8 +64,9 @@ set_output_delay {*}$host_reference -min 0.0 [get_ports {scan_out[7]}]
 
 # asynchronous resets
 set reset_inputs [get_ports {core_rst_n host_rst_n}]
-# both resets are asserted asynchronously and released through two-flop synchronizers, so only
-# their arrival within one core period is timed
+# each reset clears its own domain at once and the other domain's link flops on that domain's
+# next clock edge (rla_link_reset), and is released through two-flop synchronizers, so only its
+# arrival within one core period is timed
 set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
 # no hold relation exists between an asynchronous pin and either clock
 set_false_path -hold -from $reset_inputs

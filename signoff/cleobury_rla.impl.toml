@@ -96,7 +96,7 @@ reason = "fifo words, read only below the synchronized write pointer"
 scheme = "reset"
 from = ["core_rst_n", "host_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets, released through two-flop synchronizers"
+reason = "asynchronous resets: each clears its own domain at once, reaches the other domain's link flops through the first stage of that domain's link reset synchronizer on its next clock edge, and is released through two-flop synchronizers"
 
 [[crossing]]
 scheme = "other"
