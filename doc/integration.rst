@@ -525,8 +525,8 @@ These limits are the specification's.
   always 1,024 points, so ramps shorter than 1,024 samples are transformed
   less often than one in twelve.
 - After a write to RAMP_LENGTH the detector stays disarmed for up to 400 core
-  cycles and until both bank pairs are free, and crossings in that time are
-  counted as passed ramps.
+  cycles and until both bank pairs are free, and samples in that time that
+  would start a ramp are counted as passed ramps.
 - The averager window and the number of transforms per spectrum read-out are
   each 1 to 256.
 - Ramps whose residual pass begins during an averager read-out are not

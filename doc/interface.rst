@@ -128,7 +128,8 @@ ramp.
 A ramp holds N samples, sample 0 to sample N-1, where N is the ramp length.
 It ends complete after sample N-1. It ends short at the first sample k, 1 <= k
 <= N-1, that is not valid (smp_valid 0) or whose frequency is at or above the
-stop threshold. A short ramp gets a log entry and nothing else. A complete
+stop threshold. The sample that ends a short ramp does not arm the detector. A
+short ramp gets a log entry and nothing else. A complete
 ramp is fitted and logged, and may be averaged and transformed.
 
 Ramps are numbered from 0 after each core reset, short ones included. The
@@ -159,9 +160,10 @@ word whose bits 31:24 hold an opcode.
 
 A packet whose tlast comes before or after the expected position, or whose
 opcode or register is unknown, is discarded through its tlast and counts as a
-configuration error. A register value outside its range is also discarded and
-counted. Words that arrive while the core domain is in reset are not accepted
-(s_axis_tready is 0).
+configuration error. A packet cut by a reset is not counted. A header that
+differs from its format in any bit counts as an unknown opcode or register. A
+register value outside its range is also discarded and counted. Words that
+arrive while the core domain is in reset are not accepted (s_axis_tready is 0).
 
 .. list-table:: Registers
    :header-rows: 1
@@ -212,21 +214,25 @@ counted. Words that arrive while the core domain is in reset are not accepted
 Bits above those used must be 0, else the write counts as an error. A register
 write takes effect only while the detector is not in a ramp. A write that
 arrives during a ramp waits at the head of the configuration path until the
-ramp ends, and the words behind it wait with it. A write to START_THRESHOLD
+ramp ends, and the words behind it wait with it. A status request waits there
+too, with the words behind it, until its packet has entered the link. A write to START_THRESHOLD
 disarms the detector, so the next ramp starts only after a frequency below the
 new threshold has been seen.
 
 A write to RAMP_LENGTH starts the solve-matrix generator on the new N and
 holds the detector disarmed. The new N takes effect, and the detector may arm
 again, once the generator has finished (at most 400 core cycles) and both bank
-pairs are free. Crossings of the start threshold seen in that time are counted
-as passed ramps. When the new N takes effect, an averager window that holds at
+pairs are free. Samples in that time that would start a ramp if the detector
+were not held disarmed are counted as passed ramps. When the new N takes effect, an averager window that holds at
 least one ramp is closed and read out as if W had been reached. Writing the
 value already in force has the same effect.
 
 NOMINAL_SLOPE applies from the next ramp start. Each ramp keeps the N and
 nominal slope that were in force at its start for its whole fit, log entry and
-averaging. AVERAGE_WINDOW and SPECTRUM_COUNT apply from the next ramp start.
+averaging. AVERAGE_WINDOW and SPECTRUM_COUNT take effect at the next residual
+pass begin. A W at or below the ramps already taken then reads the window out
+without taking that ramp. A T at or below the transforms already accumulated
+reads the spectrum out after the next transform.
 
 Twiddle table
 -------------
@@ -239,8 +245,8 @@ spectrum engine is busy, that is from the selection of a ramp until the power
 of its transform has been accumulated. When a load header and a ramp selection
 fall in the same cycle, the selection wins and the load waits. From the start
 of a load until its last entry is written, the table is invalid and no ramp is
-selected. A load that is cut short (tlast early, or a reset of either domain)
-leaves the table invalid.
+selected. A load whose tlast comes early or late, or that a reset of either
+domain cuts, leaves the table invalid.
 
 Result packets
 --------------
@@ -323,8 +329,11 @@ ramp log entry, averager read-out, spectrum read-out.
        with 8 fraction bits, saturated to 16 bits signed
      - 0
 
-The per-ramp log holds up to 512 entries waiting to be sent. An entry that
-finds it full is lost and counted. Entries wait in the log while the host
+The per-ramp log holds up to 512 entries waiting to be sent. Entries leave in
+the order in which they are made, so a short ramp's entry can come before that
+of the complete ramp ahead of it. An entry leaves the log when its last word
+enters the link, which holds 17 words, so a host that takes nothing finds up to
+517 entries. An entry that finds the log full is lost and counted. Entries wait in the log while the host
 domain is in reset.
 
 The averager sum word of index n holds the sum of the residuals of sample n
@@ -340,7 +349,8 @@ transform's number of halved stages, saturated at 2^64 - 1.
      - Content
    * - 1
      - bit 0 twiddle table valid, bit 1 memory clear done, bit 2 detector
-       armed, bit 3 ramp length change pending, bits 31:16 N in force
+       armed, bit 3 ramp length change pending, bits 15:4 are 0, bits 31:16 N
+       in force
    * - 2
      - ramps started since core reset (short ones included)
    * - 3
