@@ -248,8 +248,13 @@ core_rst_n and host_rst_n are active low. Either may be asserted at any time,
 asynchronously, and the block releases it through its own synchronizers. The
 two resets may overlap. The minimum length is set by the sample pipeline,
 which must be flushed by the running core clock, and by the reset
-synchronizers of both domains and the link reset handshake, as the
-Cleobury-RLA design plan derives in section Resets.
+synchronizers of both domains and the link reset synchronizers, as the
+Cleobury-RLA design plan derives in section Resets. A reset of one domain
+reaches the other domain's ports on the first rising edge of that domain's
+clock after it is asserted, so s_axis_tready and the m_axis outputs change only
+on rising host_clk edges while host_rst_n is high. The Cleobury-RLA interface
+specification, section Resets, gives what the ports do up to that edge and what
+becomes of a beat transferred at it.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -260,16 +265,20 @@ Cleobury-RLA design plan derives in section Resets.
      - Ports of the other domain
    * - core_rst_n alone
      - 240 ns (24 host_clk cycles), both clocks running
-     - ramp_marker is 0 and samples are ignored. s_axis_tready is 0 until the
-       core domain is out of reset.
-     - An open result packet is ended with the abort word 0x8FFFFFFF and
-       m_axis_tlast, so the host must accept a packet shorter than its
-       header says. A configuration packet being received is discarded up to
-       its s_axis_tlast once the core domain is out of reset.
+     - ramp_marker is 0 and samples are ignored.
+     - From the first rising host_clk edge after core_rst_n falls,
+       s_axis_tready is 0 until the core domain is out of reset. A
+       configuration packet being received, one whose first beat was
+       transferred at that edge included, is lost and discarded up to its
+       s_axis_tlast. An open result packet is ended with the abort word
+       0x8FFFFFFF and m_axis_tlast, so the host must accept a packet shorter
+       than its header says.
    * - host_rst_n alone
      - 240 ns (24 host_clk cycles), both clocks running
      - s_axis_tready and m_axis_tvalid are 0.
-     - The core domain keeps running. A configuration packet being decoded is dropped,
+     - The core domain keeps running. Configuration words already in the link
+       may still be decoded up to the first rising core_clk edge after
+       host_rst_n falls. A configuration packet being decoded is dropped,
        and a twiddle load cut this way leaves the table invalid. A result
        packet being written into the link and a read-out that runs during the
        reset are dropped and counted in the next status packet. Packets

@@ -162,8 +162,8 @@ A packet whose tlast comes before or after the expected position, or whose
 opcode or register is unknown, is discarded through its tlast and counts as a
 configuration error. A packet cut by a reset is not counted. A header that
 differs from its format in any bit counts as an unknown opcode or register. A
-register value outside its range is also discarded and counted. Words that
-arrive while the core domain is in reset are not accepted (s_axis_tready is 0).
+register value outside its range is also discarded and counted. Words are not
+accepted while the core domain is in reset (see Resets).
 
 .. list-table:: Registers
    :header-rows: 1
@@ -398,16 +398,17 @@ Resets
 core_rst_n and host_rst_n are asserted asynchronously and released
 synchronously inside the block. The minimum assertion is 240 ns (24 host_clk
 cycles), which covers the two-stage reset synchronizers of both domains, the
-link reset handshake and the 21-cycle front-end pipeline. Either reset may be
-asserted at any time, and both may overlap.
+link reset synchronizers and the 21-cycle front-end pipeline. Either reset may
+be asserted at any time, and both may overlap.
 
-While core_rst_n is asserted, samples are ignored, ramp_marker is 0 and
-s_axis_tready is 0. While host_rst_n is asserted, s_axis_tready and
-m_axis_tvalid are 0.
+While core_rst_n is asserted, samples are ignored and ramp_marker is 0. While
+host_rst_n is asserted, s_axis_tready and m_axis_tvalid are 0.
 
 Both link FIFOs are reset while either reset is asserted, so a reset of one
-domain alone empties the link in both directions. The domain that stays out of
-reset then behaves as follows.
+domain alone empties the link in both directions. The reset of one domain
+reaches the other domain on the first rising edge of that domain's clock after
+the reset is asserted, and up to that edge the other domain runs on in its old
+state. The domain that stays out of reset then behaves as follows.
 
 .. list-table::
    :header-rows: 1
@@ -417,14 +418,21 @@ reset then behaves as follows.
      - Host domain (not in reset)
    * - core_rst_n alone
      - in reset itself
-     - An open result packet is ended with the abort word 0x8FFFFFFF and
-       tlast. A configuration packet that was being received is discarded
-       through its tlast once the core domain is out of reset. s_axis_tready
-       is 0 until then.
+     - s_axis_tready and m_axis_tvalid keep their values up to the first
+       rising host_clk edge after core_rst_n falls, and words are transferred
+       as usual at that edge. From that edge s_axis_tready is 0 until the core
+       domain is out of reset. A configuration packet that was being received,
+       including one whose first beat was transferred at that edge, is lost,
+       and its remaining words are discarded through its tlast. An open result
+       packet is ended with the abort word 0x8FFFFFFF and tlast, and the words
+       before the abort word are words of that packet.
    * - host_rst_n alone
-     - A configuration packet being decoded is dropped and the decoder waits
-       for a header. A twiddle load cut this way leaves the table invalid.
-       A result packet being written into the link is dropped and counted.
+     - Configuration words already in the link may still be decoded up to and
+       including the first rising core_clk edge after host_rst_n falls. From
+       that edge a configuration packet being decoded is dropped and the
+       decoder waits for a header. A twiddle load cut this way leaves the
+       table invalid. A result packet being written into the link is dropped
+       and counted.
        Log entries not yet sent stay in the log. A read-out that runs during
        the reset is dropped and counted, and its sums are cleared as usual.
        Packets already written whole into the link are lost uncounted.

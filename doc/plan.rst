@@ -70,11 +70,25 @@ own domain (u_rst_core, u_rst_host). Every control and valid flop clears
 through its asynchronous reset, so a pipeline is empty as soon as its reset is
 asserted. Pure data registers have no reset.
 
-Both link FIFOs are held in reset while either reset is asserted. The link
-reset is the AND of core_rst_n and host_rst_n, synchronized into each domain
-(u_rst_link_core, u_rst_link_host), so a reset of one domain alone empties the
-link in both directions and never leaves a half-updated pointer behind. The
-domain that stays out of reset then closes the packet it had open, as the
+Both link FIFOs are held in reset while either reset is asserted, so a reset
+of one domain alone empties the link in both directions. Each domain's link
+reset comes from an rla_link_reset of its own (u_rst_link_core,
+u_rst_link_host). Either reset clears its first stage at once, but only the
+domain's own reset clears the second. A reset of the other domain therefore
+reaches the link flops of a running domain (the FIFO pointers and their
+synchronizers, link_up_q, and ready_q behind s_axis_tready) on the first edge
+of that domain's clock after it is asserted, and every register that reads
+them sees the whole change at one edge. The release takes two edges, as in
+rla_reset_sync.
+
+The other domain's reset clears its own FIFO pointer at once, a jump that is
+no Gray step, so the synchronizer of that pointer can capture a mix of old and
+new bits. The mix reaches the synchronizer's second stage at the second clock
+edge after the reset at the earliest. The link reset clears that stage at the
+first edge, or at the second if its own second stage resolves late, so no
+register reads the mix.
+
+The domain that stays out of reset then closes the packet it had open, as the
 Cleobury-RLA interface specification states in section Resets. The host side
 tracks packet boundaries on s_axis (a header opens a packet and tlast closes
 it). A packet cut by a core reset is therefore discarded through its tlast, and
@@ -85,7 +99,8 @@ are written with zeros, all three SRAMs at once over 512 core cycles, because
 their contents are unknown at power-up and stale after a reset.
 
 The minimum assertion of either reset is 24 host_clk cycles (240 ns).
-Assertion itself needs no clock. The reset must still last until the sample
+Assertion needs no clock in the reset's own domain, and one edge of the other
+domain's clock to reach that domain's link flops. The reset must still last until the sample
 pipeline, whose data registers have no reset, has been flushed by the running
 core clock, and until it has passed the two-stage synchronizers of both domains
 and the link reset synchronizers. The table counts the sample pipeline at the
@@ -106,7 +121,7 @@ marker limit of 21 cycles, which bounds it at every allowed CORDIC_STAGES.
    * - host reset synchronizer
      - 2 host_clk
      - 20.00 ns
-   * - link reset handshake (two stages in the slower domain)
+   * - link reset synchronizer release (two stages in the slower domain)
      - 2 host_clk
      - 20.00 ns
    * - sum
@@ -173,7 +188,7 @@ Units and pipeline
      - 4,500
    * - Clock, reset and test wrappers
      - u_rst_*, inside the units
-     - rla_clock_gate, rla_sync, rla_reset_sync, rla_sram_*
+     - rla_clock_gate, rla_sync, rla_reset_sync, rla_link_reset, rla_sram_*
      -
      -
      - 500
@@ -249,8 +264,15 @@ one index every two cycles, alternating a read slot and a write slot. Index n
 is read in one cycle and its sum is in the wrapper's read register two cycles
 later. The new sum is registered after the add, and the write goes out in the
 next write slot of the same SRAM. No path runs from an SRAM output to an SRAM
-input within one cycle. An index is read again only by the next ramp, long
-after its write.
+input within one cycle. An index is read again only by a later ramp.
+
+When a residual pass begins two cycles after the last residual of the pass
+before it, the least gap that ramp detection allows (ramps start at least
+N + 1 samples apart), the reads of indices 0 and 1 fall in the write slots of
+indices N - 2 and N - 1 in the same SRAMs. Each of these two write-backs waits
+one cycle in a held register (defer_q) and is written in the next cycle, when
+its SRAM has no read. After a longer gap no write-back waits. The read-out
+starts only once the held register is empty.
 
 A ramp's residual is saturated to 16 bits, so over the largest window of 256
 ramps the residual sum needs 24 bits and the squared sum 39 bits, which fit the
@@ -1076,8 +1098,9 @@ where it holds clock gates or SRAMs, scan_en.
      - rla_reset_sync
      - core_rst_n into core_clk, host_rst_n into host_clk
    * - u_rst_link_core, u_rst_link_host
-     - rla_reset_sync
-     - (core_rst_n AND host_rst_n) into core_clk and into host_clk
+     - rla_link_reset
+     - link reset of the core and of the host domain, from the domain's own
+       reset at once and from the other domain's at the next clock edge
    * - u_frontend
      - rla_frontend
      - sample registers, fold, CORDIC, difference, unwrap
@@ -1107,7 +1130,7 @@ scan_en, cs, we, addr, wdata and rdata. The macro's enables are forced off
 while scan_en is 1, and rdata is a register loaded from the macro output in
 every cycle, so read data appears two cycles after the cycle in which cs is 1
 and we is 0. rla_sync holds two flops, meta_q and sync_q. rla_reset_sync
-passes its asynchronous input straight through when test_mode is 1.
+and rla_link_reset pass the reset pins straight through when test_mode is 1.
 rla_clock_gate wraps sg13g2_slgcp_1 with scan_en on its SCE pin, and every
 register group of eight or more bits with a common load enable is clocked
 through one.
