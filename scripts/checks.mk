@@ -67,6 +67,20 @@ check-clock-bad:
 	  CLOCK_INJECT='u_detect.ramp_marker$$_DFF_PN0_/CLK' scripts/expect_fail.sh check-clock-bad "FAIL clock: core_clk register skew" \
 	  $(CHECKS_BUILD)/clock_bad.log sh -c '$(OPENROAD_EXE) -no_init -no_splash -exit scripts/check_clock.tcl; status=$$?; cat $(CHECKS_BUILD)/clock_bad.txt; exit $$status'
 
+# link resets of the rtl: a reset of one domain reaches the other's link flops on its clock edges
+.PHONY: check-link-reset check-link-reset-bad
+check-link-reset:
+	scripts/check_link_reset.sh
+
+check-link-reset-bad:
+	rm -rf $(CHECKS_BUILD)/link_reset_bad
+	mkdir -p $(CHECKS_BUILD)/link_reset_bad/rtl
+	cp rtl/rla_link_reset.sv $(CHECKS_BUILD)/link_reset_bad/rtl/
+	patch -s -d $(CHECKS_BUILD)/link_reset_bad -p1 < tests/cases/link_reset_async.patch
+	LINK_RESET_BUILD=$(CHECKS_BUILD)/link_reset_bad LINK_RESET_OVERRIDE=$(CHECKS_BUILD)/link_reset_bad/rtl/rla_link_reset.sv \
+	  scripts/expect_fail.sh check-link-reset-bad "FAIL link_reset: core_link_rst_n fell between core_clk edges" \
+	  $(CHECKS_BUILD)/link_reset_bad/check.log scripts/check_link_reset.sh
+
 .PHONY: checks checks-bad
-checks: check-xsim check-scan check-em check-tm2 check-clock
-checks-bad: check-xsim-bad check-scan-bad check-em-bad check-tm2-bad check-clock-bad
+checks: check-xsim check-scan check-em check-tm2 check-clock check-link-reset
+checks-bad: check-xsim-bad check-scan-bad check-em-bad check-tm2-bad check-clock-bad check-link-reset-bad
