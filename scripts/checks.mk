@@ -14,6 +14,20 @@ check-xsim-bad:
 	XSIM_BUILD=$(CHECKS_BUILD)/xsim_bad XSIM_OVERRIDE="$(XSIM_OVERRIDE) $(CHECKS_BUILD)/xsim_bad/rtl/rla_host_axis_out.sv" \
 	  scripts/expect_fail.sh check-xsim-bad "FAIL xsim: m_axis_tvalid is" $(CHECKS_BUILD)/xsim_bad/check.log scripts/check_xsim.sh
 
+# cross-ramp averager alone against the testbench's reference model
+.PHONY: check-averager check-averager-bad
+check-averager:
+	scripts/check_averager.sh
+
+check-averager-bad:
+	rm -rf $(CHECKS_BUILD)/averager_bad
+	mkdir -p $(CHECKS_BUILD)/averager_bad/rtl
+	cp rtl/rla_averager.sv $(CHECKS_BUILD)/averager_bad/rtl/
+	patch -s -d $(CHECKS_BUILD)/averager_bad -p1 < tests/cases/averager_read_first.patch
+	AVERAGER_BUILD=$(CHECKS_BUILD)/averager_bad AVERAGER_OVERRIDE="$(AVERAGER_OVERRIDE) $(CHECKS_BUILD)/averager_bad/rtl/rla_averager.sv" \
+	  scripts/expect_fail.sh check-averager-bad "FAIL averager: wrong sum in packet" $(CHECKS_BUILD)/averager_bad/check.log \
+	  scripts/check_averager.sh
+
 # scan shift on the stitched netlist
 .PHONY: check-scan check-scan-bad
 check-scan:
@@ -82,5 +96,5 @@ check-link-reset-bad:
 	  $(CHECKS_BUILD)/link_reset_bad/check.log scripts/check_link_reset.sh
 
 .PHONY: checks checks-bad
-checks: check-xsim check-scan check-em check-tm2 check-clock check-link-reset
-checks-bad: check-xsim-bad check-scan-bad check-em-bad check-tm2-bad check-clock-bad check-link-reset-bad
+checks: check-xsim check-averager check-scan check-em check-tm2 check-clock check-link-reset
+checks-bad: check-xsim-bad check-averager-bad check-scan-bad check-em-bad check-tm2-bad check-clock-bad check-link-reset-bad
