@@ -185,6 +185,32 @@ proc plan_pad_groups {roots window step} {
   puts [format "planned tree: latest register %.3f ns, window from %.3f ns, %d pad buffers" $latest $floor $padded]
 }
 
+# leaves whose registers all come before the window get the same buffers in front of the leaf, since a
+# group spread over both bands can hold one leaf beside its root and others a trunk away
+proc plan_pad_leaves {clock window step} {
+  estimate_parasitics -placement
+  set leaves {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"] {
+    if {[string match *u_macro/* [get_full_name $pin]]} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    dict lappend leaves [get_full_name [get_cells -of_objects $driver]] [get_property $pin arrival_max_rise]
+  }
+  set latest [tcl::mathfunc::max {*}[concat {*}[dict values $leaves]]]
+  set floor [expr {$latest - $window}]
+  set padded 0
+  dict for {name arrivals} $leaves {
+    if {![string match clock_leaf* $name]} continue
+    set count [expr {int(floor(min($floor - [tcl::mathfunc::min {*}$arrivals],
+                                   $latest - [tcl::mathfunc::max {*}$arrivals]) / $step))}]
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [plan_xy [get_pins -of_objects [get_cells $name] -filter "direction == input"]] pin x y
+      plan_buffer [list [list $pin $x $y]] sg13g2_buf_4 clock_pad $x $y
+      incr padded
+    }
+  }
+  puts [format "planned tree %s: leaves padded into the window from %.3f ns, %d pad buffers" $clock $floor $padded]
+}
+
 # the tree of one clock port; SRAM clock pins must be off the net
 proc plan_clock_tree {port free_group free_root {band_y ""} {root_at ""}} {
   set ::plan_buffers 0

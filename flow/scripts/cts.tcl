@@ -385,6 +385,8 @@ estimate_parasitics -placement
 # early groups padded into the skew window before the srams take their taps
 plan_pad_groups $core_roots 0.55 0.12
 plan_pad_groups $host_roots 0.5 0.12
+plan_pad_leaves core_clk 0.55 0.12
+plan_pad_leaves host_clk 0.5 0.12
 estimate_parasitics -placement
 
 
