@@ -704,8 +704,12 @@ has room under the fanout limit. Then every group whose earliest register
 comes more than 0.55 ns before the latest register of the tree gets a 4-drive
 buffer at its root for each 0.12 ns of the difference, never past the latest.
 Padding lifts the early groups into that window and never adds to the latest
-insertion. The window is 0.25 ns inside the skew target, for the SRAM taps,
-the rail spreading and the routing that come after it.
+insertion. A group whose latest register is already the tree's latest can't be
+padded at its root, though one of its leaves may stand beside the root and the
+others a trunk away. Each leaf whose registers all come before the window
+therefore gets the same buffers in front of the leaf itself. The window is
+0.25 ns inside the skew target, for the SRAM taps, the rail spreading and the
+routing that come after it.
 
 A clock gate leads its own registers by its four cells, about 0.7 ns at slow,
 which its enable path gives up. A gate whose enable still misses after the tree
