@@ -1249,6 +1249,9 @@ pass never use the same pair at once.
    * - res_last
      - 1
      - with the residual of sample N-1
+   * - res_square
+     - 31
+     - r squared, in the cycle after each res_valid
    * - avg_take, spec_take
      - 1, 1
      - registered decisions, valid from the cycle after res_start to the next

@@ -183,6 +183,7 @@ module cleobury_rla #(
   logic [9:0]  res_index;
   logic [15:0] res_value;
   logic        res_last;
+  logic [30:0] res_square;
   logic        avg_take;
   logic        spec_take;
   logic        log_valid;
@@ -222,6 +223,7 @@ module cleobury_rla #(
     .res_index    (res_index),
     .res_value    (res_value),
     .res_last     (res_last),
+    .res_square   (res_square),
     .avg_take     (avg_take),
     .spec_take    (spec_take),
     .log_valid    (log_valid),
@@ -245,6 +247,7 @@ module cleobury_rla #(
     .res_index     (res_index),
     .res_value     (res_value),
     .res_last      (res_last),
+    .res_square    (res_square),
     .avg_take      (avg_take),
     .n_commit      (n_commit),
     .cfg_window    (cfg_window),

@@ -8,6 +8,7 @@ module rla_averager (
   input  logic [9:0]  res_index,
   input  logic [15:0] res_value,
   input  logic        res_last,
+  input  logic [30:0] res_square,
   input  logic [8:0]  cfg_window,
   input  logic        n_commit,
   output logic        avg_take,
@@ -51,9 +52,6 @@ module rla_averager (
   logic        defer_load;
   logic [1:0]  bank_defer;
   logic        gclk_defer;
-  logic [15:0] magnitude;
-  logic [15:0] magnitude1_q;
-  logic [30:0] square;
   logic [63:0] old_word;
   logic        gclk_update;
   logic        gclk_sum;
@@ -131,28 +129,13 @@ module rla_averager (
     .gclk    (gclk_update)
   );
 
-  // the magnitude is taken ahead of its register, since the square behind it is the longest path
-  assign magnitude = res_value[15] ? 16'(-res_value) : res_value;
-
   always_ff @(posedge gclk_update) begin
     index1_q     <= res_index;
     value1_q     <= res_value;
-    magnitude1_q <= magnitude;
     index2_q     <= index1_q;
     value2_q     <= value1_q;
-    square_q     <= square;
+    square_q     <= res_square;
     index3_q     <= index2_q;
-  end
-
-  // square of the magnitude, each cross product taken once at twice its weight
-  always_comb begin
-    square = '0;
-    for (int i = 0; i < 16; i++) begin
-      square = square + (31'(magnitude1_q[i]) << (2 * i));
-      for (int j = i + 1; j < 16; j++) begin
-        square = square + (31'(magnitude1_q[i] & magnitude1_q[j]) << (i + j + 1));
-      end
-    end
   end
 
   assign old_word = bank_rdata[index2_q[0]];

@@ -24,6 +24,7 @@ module rla_fit_residual (
   output logic [9:0]  res_index,
   output logic [15:0] res_value,
   output logic        res_last,
+  output logic [30:0] res_square,
   output logic        stat_done,
   output logic [15:0] stat_peak,
   output logic [40:0] stat_energy,
@@ -351,5 +352,7 @@ module rla_fit_residual (
   always_ff @(posedge gclk_energy) begin
     stat_energy <= (square_first_q ? 41'd0 : stat_energy) + 41'(square_q);
   end
+
+  assign res_square = square_q;
 
 endmodule

@@ -34,8 +34,14 @@ module averager_tb;
   logic [31:0] avg_pkt_data;
   logic        avg_pkt_last;
   logic        avg_pkt_ready = 1'b0;
+  logic [30:0] res_square = '0;
 
   rla_averager dut (.*);
+
+  // the residual unit's square of each residual, registered in the cycle after it
+  always @(posedge clk)
+    if (res_valid)
+      res_square <= 31'(longint'(signed'(res_value)) * longint'(signed'(res_value)));
 
   always #(PERIOD / 2) clk = ~clk;
 
