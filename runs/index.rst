@@ -482,6 +482,42 @@ area without the macros (1,128,218 um2).
      - 0 (sign-off)
      - 842,994 with tree, repair and decap
      - r22_r23_release.rst
+   * - R26
+     - b54965b (averager write-back held, link resets on clock edges)
+     - `make signoff THREADS=7` from an empty folder in a clean clone; stopped
+       in its second repair round, once R28 had replaced its clock stage
+     - -0.0363 before repair (u_avg.value1_q to u_avg.square_q), +0.0380
+       after round 1 (sign-off, func slow)
+     - 0
+     - -0.0146 at fast after round 1 (u_detect.cap_index[6], a leaf clocked
+       0.45 ns before the rest)
+     - 0
+     - 0 (router)
+     - not read
+     - r26_r30_repair.rst
+   * - R28
+     - 425a53c (leaves padded into the skew window)
+     - `make signoff THREADS=7` from an empty folder in a clean clone; its make
+       was stopped in detailed routing and started again on the routed
+       database; sign-off fails antenna (one net) and parasitics (one net)
+     - -0.0824 before repair, +0.0615 final (sign-off, func slow)
+     - 0
+     - +0.0198 at fast
+     - 0
+     - 0 (router)
+     - not read
+     - r26_r30_repair.rst
+   * - R29
+     - f6dc615 (the averager's magnitude registered ahead of its squarer)
+     - `make signoff THREADS=7` from an empty folder in a clean clone; stopped
+       in its first repair round, once R30 had replaced the averager's squarer
+     - -0.1196 before repair (u_fitter.u_residual.res_value to square_q)
+     - 0
+     - not read
+     - 0
+     - 0 (router)
+     - not read
+     - r26_r30_repair.rst
 
 signoff.csv holds the figures that `signoff run --record` wrote for run R22.
 r5_clock_tree.txt is the clock-tree report that flow/scripts/cts.tcl writes

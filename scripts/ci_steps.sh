@@ -26,6 +26,10 @@ run_step early make early THREADS="$threads"
 run_step floorplan make check-floorplan-ci
 run_step floorplan-fails-on-bad-input make bad-floorplan-ci
 run_step outline-fails-on-bad-input make bad-outline-ci
+run_step averager make check-averager
+run_step averager-fails-on-bad-input make check-averager-bad
+run_step link-reset make check-link-reset
+run_step link-reset-fails-on-bad-input make check-link-reset-bad
 
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failed_steps[*]}"
