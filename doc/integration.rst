@@ -9,15 +9,17 @@ the host clock. Its behaviour at the ports is specified in the Cleobury-RLA
 interface specification, and its implementation in the Cleobury-RLA design
 plan.
 
-Figures name the run that produced them. Run R22 is `make signoff` from an
-empty folder at commit 631b754 and is the database of release 1.2. It is
-built and signed off with the kit's own standard-cell Liberty, revision 0.1.4,
-and its clock trees are planned from the floorplan. Run R20 (commit 0492b1f)
-was the database of release 1.1, built on the platform's revision 0.1.3 with
-the same grid. Run R14 (commit d5dee74) was the database of release 1.0, with
-an earlier grid. Figures still named R14, R9 or R7 below were not read again
-on R22. The power over the whole sustained run is that of run R5, since the
-later sign-offs judge the peak window only.
+Figures name the run that produced them. Run R30 is `make signoff` from an
+empty folder at commit ad56816 and is the database of release 1.3, which
+repairs two faults of release 1.2's RTL. It is built with the kit's own
+standard-cell Liberty, revision 0.1.4, and its clock trees are planned from
+the floorplan. Its sign-off is open on the locked testbench's run test=reset
+(section Sign-off status). Run R22 (commit 631b754) was the database of
+release 1.2, run R20 (commit 0492b1f) that of release 1.1, built on the
+platform's revision 0.1.3 with the same grid, and run R14 (commit d5dee74)
+that of release 1.0, with an earlier grid. Figures still named R22, R14, R9 or
+R7 below were not read again on R30. The power over the whole sustained run
+is that of run R5, since the later sign-offs judge the peak window only.
 
 Outline and layers
 ------------------
