@@ -237,9 +237,9 @@ its read registers. The block's own setup slack on the views as read back is
 +0.207 ns at slow, and its hold slack +0.015 ns at fast.
 
 Both revisions of the kit's standard-cell Liberty give timing that passes.
-Sign-off on revision 0.1.4, with which the block is built, reads setup
-+0.1874 ns at slow and hold +0.0145 ns at fast. The same layout timed on the
-platform's revision 0.1.3 reads +0.4222 ns and +0.0324 ns. The chip may time
+Sign-off of run R30 on revision 0.1.4, with which the block is built, reads
+setup +0.1205 ns at slow and hold +0.0103 ns at fast. The same layout timed
+on the platform's revision 0.1.3 reads +0.4283 ns and +0.0255 ns. The chip may time
 the block with either revision, and the hand-off views are written with
 0.1.4.
 
@@ -318,7 +318,7 @@ from their pins to the flops, bypassing the synchronizers, so the chip must
 hold core_rst_n and host_rst_n high during shift and capture. The SRAMs are
 not covered by scan, and their BIST ports are tied off inside the block.
 
-.. list-table:: Scan chains (run R22, as stitched)
+.. list-table:: Scan chains (run R30, as stitched)
    :header-rows: 1
 
    * - Chain
@@ -330,44 +330,44 @@ not covered by scan, and their BIST ports are tied off inside the block.
      - scan_in[0]
      - scan_out[0]
      - core_clk
-     - 857
+     - 868
    * - 1
      - scan_in[1]
      - scan_out[1]
      - core_clk
-     - 858
+     - 869
    * - 2
      - scan_in[2]
      - scan_out[2]
      - core_clk
-     - 858
+     - 869
    * - 3
      - scan_in[3]
      - scan_out[3]
      - core_clk
-     - 858
+     - 868
    * - 4
      - scan_in[4]
      - scan_out[4]
      - core_clk
-     - 858
+     - 869
    * - 5
      - scan_in[5]
      - scan_out[5]
      - core_clk
-     - 858
+     - 869
    * - 6
      - scan_in[6]
      - scan_out[6]
      - core_clk
-     - 858
+     - 869
    * - 7
      - scan_in[7]
      - scan_out[7]
      - host_clk
      - 645
 
-A full load therefore takes 858 test clock cycles.
+A full load therefore takes 869 test clock cycles.
 
 Power
 -----
@@ -451,12 +451,17 @@ grid up to the feed points adds to it, so the chip's IR budget must leave that
      - 62.79 mW
      - 27.91 mW
      - 52.3 mA, 65.4 mA at 1.25 times
+   * - peak window of the sustained run
+     - R30
+     - 62.82 mW
+     - 27.91 mW
+     - 52.4 mA, 65.4 mA at 1.25 times
 
 The peak window is defined in the Cleobury-RLA design plan, section Power
 grid. The SRAM share comes from the kit's Liberty models and is an estimate.
-Run R22 gives a static drop of 0.33% on VDD and 0.30% on VSS at the
-peak-window power, 0.42% and 0.37% at 1.25 times it (R20: 0.41% and 0.46%).
-Its planned clock trees draw 11.10 mW of the peak-window power, against
+Run R30 gives a static drop of 0.32% on VDD and 0.32% on VSS at the
+peak-window power, 0.40% and 0.40% at 1.25 times it (R22: 0.42% and 0.37%).
+Its planned clock trees draw 11.05 mW of the peak-window power, against
 21.29 mW on R20.
 
 Hand-off views
@@ -514,15 +519,17 @@ runs/handoff_readback.txt.
 Sign-off status
 ---------------
 
-Run R22's sign-off ends SIGNOFF PASS: every check of the sign-off command
-passes, setup (+0.1874 ns at slow), hold, slew and capacitance, the
-RTL-to-netlist check, DRC and LVS among them, all on revision 0.1.4 of the
-kit's cell Liberty. Every one of the project's own checks passes too, the
-clock check (core_clk insertion, register skew and SRAM leads),
-electromigration at 1.25 times the peak-window power and the wires from the
-clock and reset pins included, and the pending list is empty. host_rst_n's
-first cell stands 27.5 um from its pin, inside the 30 um limit (README,
-section Targets and results).
+Run R30's sign-off ends SIGNOFF OPEN. Setup (+0.1205 ns at slow), hold, slew
+and capacitance, the RTL-to-netlist check, equivalence, crossings, DRC, LVS
+and antenna pass, all on revision 0.1.4 of the kit's cell Liberty, and every
+one of the project's own checks passes. The locked testbench's run test=reset
+fails, because its check that s_axis_tready is 0 at each falling host_clk
+edge while core_rst_n is asserted can't hold together with its check that
+s_axis_tready changes only on rising host_clk edges, when core_rst_n falls
+while host_clk is high. The block follows the second, as the interface
+specification states in section Resets. Coverage, mutants and gate
+simulation, which need every run to pass, are open with it (README, section
+Status).
 
 Known limits
 ------------

@@ -518,8 +518,20 @@ area without the macros (1,128,218 um2).
      - 0 (router)
      - not read
      - r26_r30_repair.rst
+   * - R30
+     - ad56816 (the averager takes the residual unit's square)
+     - `make signoff THREADS=7` from an empty folder in a clean clone:
+       SIGNOFF OPEN, 25 checks pass, bench, coverage, mutants and gatesim
+       open on the locked bench's run test=reset; every project check passes
+     - +0.0698 before repair, +0.1205 final (sign-off, func slow)
+     - 0
+     - +0.0103 at fast, passes in both modes
+     - 0
+     - 0 (sign-off)
+     - 844,257 with tree, repair and decap
+     - r26_r30_repair.rst
 
-signoff.csv holds the figures that `signoff run --record` wrote for run R22.
+signoff.csv holds the figures that `signoff run --record` wrote for run R30.
 r5_clock_tree.txt is the clock-tree report that flow/scripts/cts.tcl writes
 after the tree is built (placement estimates), copied from R5's build folder;
 r7_clock_tree.txt is flow/scripts/clock_report.tcl (since replaced by
@@ -547,5 +559,6 @@ capacitance misses before the first repair round of R20 and R22 by cause
 (scripts/electrical_causes.tcl), and r20_rc_calibration.txt the fit of the
 flow's wire values to R20's extraction (scripts/rc_calibrate.tcl and
 scripts/rc_fit.py).
+r30_checks.txt is an excerpt of R30's sign-off and project checks.
 The layout pictures come from flow/scripts/layout_image.py at the end of the
 GDS stage.
