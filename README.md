@@ -148,7 +148,7 @@ Open, each with its best figure and cause:
   the two test=reset items of gate simulation, are on the pending list for
   the reason given under Status. The bench needs its check of s_axis_tready
   at the falling host_clk edge brought in line with the specification's
-  section Resets, which only the keeper of the lock can do.
+  section Resets, and it is locked, so the project can't change it.
 - `signoff run --release` can't pass while anything is open.
 - The worst hold slack is 10.3 ps at fast, sign-off's 5% OCV included
   (u_fitter.log_entry[57] into the log SRAM's input).
