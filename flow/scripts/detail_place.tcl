@@ -23,6 +23,63 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.3 -skip_last_gasp -max_passes 5
 
+# a diode beside each macro input and each gate that a macro drives, since check_antennas sees neither
+# the wire nor the gate inside a macro, and in the GDS a net to an SRAM address pin reached a ratio of
+# 230 on Metal4; clock pins get their leaf buffer in front of the pin and tie cells stand within a few
+# microns of theirs, so those nets get none
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set block [ord::get_db_block]
+set diodes 0
+
+proc place_diode {net x y} {
+  global diode_master block diodes
+  set diode [odb::dbInst_create $block $diode_master "macro_diode_$diodes"]
+  $diode setLocation [expr {round($x)}] [expr {round($y)}]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  incr diodes
+}
+
+proc tie_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set macro_inputs 0
+set macro_loads 0
+foreach macro [sram_instances] {
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm getIoType] eq "INPUT"} {
+      if {[string match *_CLK [[$iterm getMTerm] getName]] || [tie_driven $net]} continue
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      if {abs([$pin yMin] - [$box yMin]) < abs([$pin yMax] - [$box yMax])} {
+        set y [expr {[$box yMin] - 12.0 * $dbu}]
+      } else {
+        set y [expr {[$box yMax] + 10.0 * $dbu}]
+      }
+      place_diode $net $x $y
+      incr macro_inputs
+    } elseif {[$iterm getIoType] eq "OUTPUT"} {
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {[$load getIoType] ne "INPUT" || [[$inst getMaster] getType] ne "CORE"} continue
+        set origin [$inst getOrigin]
+        place_diode $net [expr {[lindex $origin 0] + [[$inst getMaster] getWidth]}] [lindex $origin 1]
+        incr macro_loads
+      }
+    }
+  }
+}
+puts "macro diodes: $macro_inputs at macro inputs, $macro_loads at gates driven by macros"
+
 global_connect
 
 # legal rows
