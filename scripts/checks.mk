@@ -114,7 +114,24 @@ check-cut-packet-bad:
 	done; \
 	exit $$status
 
+# ramp selection for the transform while the engine is free before the count of complete ramps
+# reaches 11; the bad input is a mutant that the top-level testbench leaves alive
+.PHONY: check-spectrum-select check-spectrum-select-bad
+check-spectrum-select:
+	scripts/check_spectrum_select.sh
+
+check-spectrum-select-bad:
+	rm -rf $(CHECKS_BUILD)/spectrum_select_bad
+	mkdir -p $(CHECKS_BUILD)/spectrum_select_bad/rtl
+	cp rtl/rla_spectrum.sv $(CHECKS_BUILD)/spectrum_select_bad/rtl/
+	patch -s -d $(CHECKS_BUILD)/spectrum_select_bad -p1 < tests/cases/skip_count_down.patch
+	SPECTRUM_SELECT_BUILD=$(CHECKS_BUILD)/spectrum_select_bad \
+	  SPECTRUM_SELECT_OVERRIDE=$(CHECKS_BUILD)/spectrum_select_bad/rtl/rla_spectrum.sv \
+	  scripts/expect_fail.sh check-spectrum-select-bad "FAIL spectrum_select: ramp [0-9]+ .* was selected after only [0-9]+ complete ramps" \
+	  $(CHECKS_BUILD)/spectrum_select_bad/check.log scripts/check_spectrum_select.sh
+
 .PHONY: checks checks-bad
-checks: check-xsim check-averager check-scan check-em check-tm2 check-clock check-link-reset check-cut-packet
+checks: check-xsim check-averager check-scan check-em check-tm2 check-clock check-link-reset check-cut-packet \
+  check-spectrum-select
 checks-bad: check-xsim-bad check-averager-bad check-scan-bad check-em-bad check-tm2-bad check-clock-bad check-link-reset-bad \
-  check-cut-packet-bad
+  check-cut-packet-bad check-spectrum-select-bad

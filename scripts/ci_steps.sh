@@ -32,6 +32,8 @@ run_step link-reset make check-link-reset
 run_step link-reset-fails-on-bad-input make check-link-reset-bad
 run_step cut-packet make check-cut-packet
 run_step cut-packet-fails-on-bad-input make check-cut-packet-bad
+run_step spectrum-select make check-spectrum-select
+run_step spectrum-select-fails-on-bad-input make check-spectrum-select-bad
 
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failed_steps[*]}"
