@@ -602,6 +602,16 @@ draws nothing on TopMetal2, which belongs to the chip. The floorplan script
 places the macros, pins, halos and channels from these rules and the queried
 macro sizes, and global route checks them.
 
+The antenna check of the router and of sign-off sees neither the wire nor the
+gate inside a macro, and the kit's own deck counts a diode that only a higher
+metal joins. A net into an SRAM can therefore pass both and still break the
+rule in the GDS. Detailed placement puts an sg13g2_antennanp in the first row
+in front of every SRAM input pin and beside every gate that an SRAM output
+drives. Clock pins, whose leaf buffer stands in front of the pin, and pins
+held by a tie cell get none. The final GDS is read by a stricter copy of the
+kit's deck, which counts a diode only from the layer that joins it, and a
+cumulative ratio above 220 fails.
+
 Clock trees
 -----------
 
@@ -927,6 +937,9 @@ static IR drop. The project's own scripts cover the rest:
 - the IR drop at 1.25 times the workload power
 - electromigration on every supply strap and via
 - the absence of any TopMetal2 shape
+- the antenna ratio in the final GDS, macros included, with a diode counted
+  only from the layer that joins it
+- the selection of ramps for the transform when ramps come far apart
 
 Parasitic estimates
 -------------------

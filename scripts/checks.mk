@@ -48,6 +48,27 @@ check-tm2-bad:
 	TM2_GDS=$(CHECKS_BUILD)/tm2_bad/tm2_box.gds scripts/expect_fail.sh check-tm2-bad "FAIL tm2: shape on 134/" \
 	  $(CHECKS_BUILD)/tm2_bad/check.log $(or $(PYTHON_EXE),python3) scripts/check_tm2.py
 
+# antenna ratios of the final layout, a diode counting only from the layer that joins it upwards
+.PHONY: check-antenna-strict check-antenna-strict-bad
+ANTENNA_GDS ?= $(FLOW_BUILD)/6_final.gds
+check-antenna-strict:
+	ANTENNA_BUILD=$(CHECKS_BUILD)/antenna_strict ANTENNA_GDS=$(ANTENNA_GDS) scripts/check_antenna_strict.sh
+
+# an inverter on a 1 mm wire that its driver joins on Metal3 only must fail, and must pass with a diode beside it
+check-antenna-strict-bad:
+	rm -rf $(CHECKS_BUILD)/antenna_strict_bad
+	$(or $(PYTHON_EXE),python3) tests/cases/antenna_long_wire.py $(CHECKS_BUILD)/antenna_strict_bad/long_wire.gds
+	$(or $(PYTHON_EXE),python3) tests/cases/antenna_long_wire.py $(CHECKS_BUILD)/antenna_strict_bad/long_wire_diode.gds --diode
+	ANTENNA_BUILD=$(CHECKS_BUILD)/antenna_strict_bad/wire ANTENNA_GDS=$(CHECKS_BUILD)/antenna_strict_bad/long_wire.gds \
+	  ANTENNA_TOP=antenna_long_wire scripts/expect_fail.sh check-antenna-strict-bad \
+	  "FAIL antenna_strict: u_receiver/A \(net long_net\) at .*: ratio 1241\.9 on Metal2, over 220" \
+	  $(CHECKS_BUILD)/antenna_strict_bad/wire.log scripts/check_antenna_strict.sh
+	ANTENNA_BUILD=$(CHECKS_BUILD)/antenna_strict_bad/diode ANTENNA_GDS=$(CHECKS_BUILD)/antenna_strict_bad/long_wire_diode.gds \
+	  ANTENNA_TOP=antenna_long_wire scripts/check_antenna_strict.sh > $(CHECKS_BUILD)/antenna_strict_bad/diode.log 2>&1 \
+	  || { tail -3 $(CHECKS_BUILD)/antenna_strict_bad/diode.log; \
+	       echo "FAIL check-antenna-strict-bad: the layout with a diode did not pass, see $(CHECKS_BUILD)/antenna_strict_bad/diode.log"; exit 1; }
+	tail -1 $(CHECKS_BUILD)/antenna_strict_bad/diode.log
+
 # electromigration and drop at 1.25 times the peak-workload power, from signoff's ir results;
 # writes em_VDD.txt and em_VSS.txt
 .PHONY: check-em check-em-bad
@@ -132,6 +153,6 @@ check-spectrum-select-bad:
 
 .PHONY: checks checks-bad
 checks: check-xsim check-averager check-scan check-em check-tm2 check-clock check-link-reset check-cut-packet \
-  check-spectrum-select
+  check-spectrum-select check-antenna-strict
 checks-bad: check-xsim-bad check-averager-bad check-scan-bad check-em-bad check-tm2-bad check-clock-bad check-link-reset-bad \
-  check-cut-packet-bad check-spectrum-select-bad
+  check-cut-packet-bad check-spectrum-select-bad check-antenna-strict-bad
