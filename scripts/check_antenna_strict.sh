@@ -21,6 +21,10 @@ command -v "$klayout" > /dev/null || fail "$klayout not found"
 command -v timeout > /dev/null || fail "timeout not found"
 mkdir -p "$build" || fail "cannot make $build"
 
+# the deck writes its report relative to the layout's folder, so every path is made absolute
+build=$(cd "$build" && pwd)
+gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
+
 # strict deck: a diode or a driver's diffusion counts for a gate only from the layer that joins it
 # upwards, since the kit's deck lets a diode that only a higher metal reaches cover the lower layers
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
