@@ -588,8 +588,21 @@ area without the macros (1,128,218 um2).
      - 0 (sign-off)
      - 853,474 with tree, repair and decap
      - r31_r35_release.rst
+   * - R36
+     - 9792dc2 (a diode beside each SRAM input and each gate that an SRAM
+       drives)
+     - `make signoff THREADS=7` from an empty folder in a clean clone:
+       SIGNOFF PASS, 29 checks; every project check passes, the antenna
+       check of the final GDS among them; one repair round changed anything
+     - +0.0822 before repair, +0.1789 final (sign-off, func slow)
+     - 0
+     - +0.0386 at fast, passes in both modes
+     - 0
+     - 0 (sign-off)
+     - 858,710 with tree, repair, decap and diodes
+     - r36_release.rst
 
-signoff.csv holds the figures that `signoff run --record` wrote for run R35.
+signoff.csv holds the figures that `signoff run --record` wrote for run R36.
 r5_clock_tree.txt is the clock-tree report that flow/scripts/cts.tcl writes
 after the tree is built (placement estimates), copied from R5's build folder;
 r7_clock_tree.txt is flow/scripts/clock_report.tcl (since replaced by
@@ -617,7 +630,7 @@ capacitance misses before the first repair round of R20 and R22 by cause
 (scripts/electrical_causes.tcl), and r20_rc_calibration.txt the fit of the
 flow's wire values to R20's extraction (scripts/rc_calibrate.tcl and
 scripts/rc_fit.py).
-r30_checks.txt and r35_checks.txt are excerpts of R30's and R35's sign-off and
-project checks.
+r30_checks.txt, r35_checks.txt and r36_checks.txt are excerpts of R30's, R35's
+and R36's sign-off and project checks.
 The layout pictures come from flow/scripts/layout_image.py at the end of the
 GDS stage.
