@@ -9,16 +9,18 @@ the host clock. Its behaviour at the ports is specified in the Cleobury-RLA
 interface specification, and its implementation in the Cleobury-RLA design
 plan.
 
-Figures name the run that produced them. Run R35 is `make signoff` from an
-empty folder at commit eaeb415 and is the database of release 1.4, which
-mends how a core reset ends a result packet. It is built with the kit's own
+Figures name the run that produced them. Run R36 is `make signoff` from an
+empty folder at commit 9792dc2 and is the database of release 1.5, which puts
+an antenna diode beside every SRAM input and every gate that an SRAM drives.
+Its RTL is that of release 1.4 (run R35, commit eaeb415). It is built with the kit's own
 standard-cell Liberty, revision 0.1.4, and its clock trees are planned from
-the floorplan. Its sign-off passes (section Sign-off status). Run R30 (commit
+the floorplan. Its sign-off passes (section Sign-off status). Run R35 was
+the database of release 1.4, run R30 (commit
 ad56816) was the database of release 1.3, run R22 (commit 631b754) that of
 release 1.2, run R20 (commit 0492b1f) that of release 1.1, built on the
 platform's revision 0.1.3 with the same grid, and run R14 (commit d5dee74)
 that of release 1.0, with an earlier grid. Figures still named R22, R14, R9 or
-R7 below were not read again on R35. The power over the whole sustained run
+R7 below were not read again on R36. The power over the whole sustained run
 is that of run R5, since the later sign-offs judge the peak window only.
 
 Outline and layers
@@ -237,9 +239,9 @@ its read registers. The block's own setup slack on the views as read back is
 +0.207 ns at slow, and its hold slack +0.015 ns at fast.
 
 Both revisions of the kit's standard-cell Liberty give timing that passes.
-Sign-off of run R35 on revision 0.1.4, with which the block is built, reads
-setup +0.1963 ns at slow and hold +0.0480 ns at fast. The same layout timed
-on the platform's revision 0.1.3 reads +0.5596 ns and +0.0647 ns. The chip may time
+Sign-off of run R36 on revision 0.1.4, with which the block is built, reads
+setup +0.1789 ns at slow and hold +0.0386 ns at fast. The same layout timed
+on the platform's revision 0.1.3 reads +0.4884 ns and +0.0575 ns. The chip may time
 the block with either revision, and the hand-off views are written with
 0.1.4.
 
@@ -319,7 +321,7 @@ from their pins to the flops, bypassing the synchronizers, so the chip must
 hold core_rst_n and host_rst_n high during shift and capture. The SRAMs are
 not covered by scan, and their BIST ports are tied off inside the block.
 
-.. list-table:: Scan chains (run R35, as stitched)
+.. list-table:: Scan chains (run R36, as stitched)
    :header-rows: 1
 
    * - Chain
@@ -462,12 +464,17 @@ grid up to the feed points adds to it, so the chip's IR budget must leave that
      - 63.93 mW
      - 27.91 mW
      - 53.3 mA, 66.6 mA at 1.25 times
+   * - peak window of the sustained run
+     - R36
+     - 63.91 mW
+     - 27.92 mW
+     - 53.3 mA, 66.6 mA at 1.25 times
 
 The peak window is defined in the Cleobury-RLA design plan, section Power
 grid. The SRAM share comes from the kit's Liberty models and is an estimate.
-Run R35 gives a static drop of 0.32% on VDD and 0.31% on VSS at the
+Run R36 gives a static drop of 0.32% on VDD and 0.31% on VSS at the
 peak-window power, 0.40% and 0.39% at 1.25 times it (R30: 0.40% and 0.40%).
-Its planned clock trees draw 11.81 mW of the peak-window power, against
+Its planned clock trees draw 11.78 mW of the peak-window power, against
 21.29 mW on R20.
 
 Hand-off views
@@ -525,11 +532,13 @@ runs/handoff_readback.txt.
 Sign-off status
 ---------------
 
-Run R35's sign-off ends SIGNOFF PASS. Every run of the top-level testbench
-passes on the RTL and on both netlists, and coverage, mutants, setup (+0.1963
+Run R36's sign-off ends SIGNOFF PASS. Every run of the top-level testbench
+passes on the RTL and on both netlists, and coverage, mutants, setup (+0.1789
 ns at slow), hold, slew and capacitance, the RTL-to-netlist check,
 equivalence, crossings, DRC, LVS and antenna pass, all on revision 0.1.4 of
-the kit's cell Liberty. Every one of the project's own checks passes (README,
+the kit's cell Liberty. The project's strict antenna check of the final GDS,
+which counts the wires and gates inside the SRAMs, finds no ratio above 220
+and one net at 200.9, above the technology LEF's 200. Every one of the project's own checks passes (README,
 section Status).
 
 Known limits

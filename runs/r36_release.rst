@@ -143,6 +143,10 @@ violation, and sign-off's antenna check passes.
      - SIGNOFF PASS, 29 checks
      - SIGNOFF PASS, 29 checks
 
+`signoff run --release` on R36's database at the record commit da6d558
+ended SIGNOFF PASS with 30 checks passing, record among them (18 of 18
+items), in 17 min.
+
 The diodes add 5,236 um2 of cell area. The worst VSS rail stack rose from
 83.4% to 90.8% of its share and stays below its limit. The setup margin at
 the end is 17 ps less than R35's and above the design plan's +0.10 ns.
