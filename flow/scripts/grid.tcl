@@ -61,6 +61,8 @@ set inner_height 8.5
 set jumper_landing 8.0
 set strap_landing 5.63
 set jumper_width 15.0
+# clearance kept between two metal5 shapes wider than 10 um (the wide-metal space is 0.6 um)
+set wide_clearance 1.0
 
 proc um {value} {
   global dbu
@@ -207,6 +209,22 @@ dict for {side lane} $lanes {
     lassign [ordered [expr {$side eq "north" ? $ly0 : $ly1}] [expr {$side eq "north" ? $oy1 : $oy0}]] jy0 jy1
     set jx0 [expr {($x0 + $x1 - $jumper_width) / 2.0}]
     set jx1 [expr {$jx0 + $jumper_width}]
+    # a jumper beside a lane break's metal5 either overlaps it or keeps the wide-metal clearance
+    # from it, since both are wider than 10 um and run side by side for the lane's full height
+    foreach gap $breaks {
+      lassign $gap gx0 gx1
+      set bx0 [expr {$gx0 - $jumper_landing}]
+      set bx1 [expr {$gx1 + $jumper_landing}]
+      if {$jx1 <= $bx0 && $bx0 - $jx1 < $wide_clearance} {
+        set jx1 [expr {$bx0 - $wide_clearance}]
+      }
+      if {$jx0 >= $bx1 && $jx0 - $bx1 < $wide_clearance} {
+        set jx0 [expr {$bx1 + $wide_clearance}]
+      }
+    }
+    if {$jx0 > $x0 || $jx1 < $x1} {
+      error "the metal5 jumper ($jx0 $jx1) of the $outer_net strap ($x0 $x1) on the $side edge no longer spans the strap"
+    }
     odb::dbSBox_create $outer_wire $metal5 [um $jx0] [um $jy0] [um $jx1] [um $jy1] STRIPE
     odb::dbSBox_create $outer_wire $top_metal [um $jx0] [um $ly0] [um $jx1] [um $ly1] STRIPE
     lappend outer_cuts [topvia_array $outer_wire $jx0 $ly0 $jx1 $ly1]
