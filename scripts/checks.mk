@@ -151,8 +151,29 @@ check-spectrum-select-bad:
 	  scripts/expect_fail.sh check-spectrum-select-bad "FAIL spectrum_select: ramp [0-9]+ .* was selected after only [0-9]+ complete ramps" \
 	  $(CHECKS_BUILD)/spectrum_select_bad/check.log scripts/check_spectrum_select.sh
 
+# wide-metal space (Mn.f) on Metal2 to Metal5 of the final layout
+.PHONY: check-wide-metal-space check-wide-metal-space-bad
+WIDE_GDS ?= $(FLOW_BUILD)/6_final.gds
+check-wide-metal-space:
+	WIDE_BUILD=$(CHECKS_BUILD)/wide_metal_space WIDE_GDS=$(WIDE_GDS) scripts/check_wide_metal_space.sh
+
+# two wide Metal5 plates 0.495 um apart over a 19.4 um run must fail, and must pass 1.0 um apart
+check-wide-metal-space-bad:
+	rm -rf $(CHECKS_BUILD)/wide_metal_space_bad
+	mkdir -p $(CHECKS_BUILD)/wide_metal_space_bad
+	$(or $(PYTHON_EXE),python3) tests/cases/wide_metal_gap.py $(CHECKS_BUILD)/wide_metal_space_bad/gap.gds
+	$(or $(PYTHON_EXE),python3) tests/cases/wide_metal_gap.py $(CHECKS_BUILD)/wide_metal_space_bad/clear.gds --clear
+	WIDE_BUILD=$(CHECKS_BUILD)/wide_metal_space_bad/gap WIDE_GDS=$(CHECKS_BUILD)/wide_metal_space_bad/gap.gds \
+	  WIDE_TOP=wide_metal_gap scripts/expect_fail.sh check-wide-metal-space-bad \
+	  "FAIL wide_metal_space: M5\.f 1 gaps" $(CHECKS_BUILD)/wide_metal_space_bad/gap.log scripts/check_wide_metal_space.sh
+	WIDE_BUILD=$(CHECKS_BUILD)/wide_metal_space_bad/clear WIDE_GDS=$(CHECKS_BUILD)/wide_metal_space_bad/clear.gds \
+	  WIDE_TOP=wide_metal_gap scripts/check_wide_metal_space.sh > $(CHECKS_BUILD)/wide_metal_space_bad/clear.log 2>&1 \
+	  || { tail -3 $(CHECKS_BUILD)/wide_metal_space_bad/clear.log; \
+	       echo "FAIL check-wide-metal-space-bad: the plates 1.0 um apart did not pass, see $(CHECKS_BUILD)/wide_metal_space_bad/clear.log"; exit 1; }
+	tail -1 $(CHECKS_BUILD)/wide_metal_space_bad/clear.log
+
 .PHONY: checks checks-bad
 checks: check-xsim check-averager check-scan check-em check-tm2 check-clock check-link-reset check-cut-packet \
-  check-spectrum-select check-antenna-strict
+  check-spectrum-select check-antenna-strict check-wide-metal-space
 checks-bad: check-xsim-bad check-averager-bad check-scan-bad check-em-bad check-tm2-bad check-clock-bad check-link-reset-bad \
-  check-cut-packet-bad check-spectrum-select-bad check-antenna-strict-bad
+  check-cut-packet-bad check-spectrum-select-bad check-antenna-strict-bad check-wide-metal-space-bad

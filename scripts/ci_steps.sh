@@ -35,6 +35,7 @@ run_step cut-packet-fails-on-bad-input make check-cut-packet-bad
 run_step spectrum-select make check-spectrum-select
 run_step spectrum-select-fails-on-bad-input make check-spectrum-select-bad
 run_step antenna-strict-fails-on-bad-input make check-antenna-strict-bad
+run_step wide-metal-space-fails-on-bad-input make check-wide-metal-space-bad
 
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failed_steps[*]}"
