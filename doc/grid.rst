@@ -98,7 +98,11 @@ lies on that edge, and takes each strap end down to a Metal5 jumper 15 um
 wide that passes under the inner lane and rises to the outer lane. Where an
 inner feed pin crosses the outer lane, the outer lane is broken 1.7 um either
 side of the pin and its current passes under the pin on a Metal5 jumper that
-spans both lanes' height. The north edge has VSS inside, because the
+spans both lanes' height. A strap's jumper either overlaps such a lane-break
+jumper or keeps 1 um from it: both are wider than 10 um and run side by side
+over the lanes' 19.4 um, where the kit's design rules ask 0.6 um (M5.f). The
+north VDD strap at x 1,925 um is the one jumper trimmed for this, to 14.5 um,
+1 um from the jumper under the VSS pin at 5/6 of the die width. The north edge has VSS inside, because the
 north-west VSS feed carried the most current of any pin on R14, and the south
 edge has VDD inside, so that each net has one edge without jumpers.
 
@@ -166,7 +170,7 @@ pin, because each pin's current divides both ways.
      - twice the lane current that passed a pin on R14's layout
        (7.5 mA in probe T5)
    * - outer strap end, jumper
-     - Metal5, 15 um wide
+     - Metal5, 15 um wide (14.5 um beside a lane break)
      - 21 mA
      - a strap end carries 2 to 4 mA; the width keeps the jumper's
        resistance to 0.19 ohm, where 5 um (0.55 ohm) raised the drop
