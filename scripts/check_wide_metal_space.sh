@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# wide-metal space (Mn.f) on Metal2 to Metal5 of the final layout; see scripts/wide_metal_space.drc
+# wide-metal space (M1.f and Mn.f) on Metal1 to Metal5 of the final layout; see scripts/wide_metal_space.drc
 set -u
 build="${WIDE_BUILD:-build/checks/wide_metal_space}"
 gds="${WIDE_GDS:-${FLOW_BUILD:-build/flow}/6_final.gds}"
@@ -42,7 +42,7 @@ grep -qx "wide-metal space done" "$log" || fail "klayout log ends before the las
 [ -f "$report" ] || fail "no report $report"
 
 result=0
-for n in 2 3 4 5; do
+for n in 1 2 3 4 5; do
   line=$(grep -E "^M$n\.f [0-9]+$" "$log")
   [ "$(printf '%s\n' "$line" | grep -c .)" -eq 1 ] || fail "no single count line for M$n.f in $log"
   count=${line#M$n.f }

@@ -151,13 +151,14 @@ check-spectrum-select-bad:
 	  scripts/expect_fail.sh check-spectrum-select-bad "FAIL spectrum_select: ramp [0-9]+ .* was selected after only [0-9]+ complete ramps" \
 	  $(CHECKS_BUILD)/spectrum_select_bad/check.log scripts/check_spectrum_select.sh
 
-# wide-metal space (Mn.f) on Metal2 to Metal5 of the final layout
+# wide-metal space (M1.f and Mn.f) on Metal1 to Metal5 of the final layout
 .PHONY: check-wide-metal-space check-wide-metal-space-bad
 WIDE_GDS ?= $(FLOW_BUILD)/6_final.gds
 check-wide-metal-space:
 	WIDE_BUILD=$(CHECKS_BUILD)/wide_metal_space WIDE_GDS=$(WIDE_GDS) scripts/check_wide_metal_space.sh
 
-# two wide Metal5 plates 0.495 um apart over a 19.4 um run must fail, and must pass 1.0 um apart
+# two wide Metal5 plates 0.495 um apart over a 19.4 um run and two wide Metal1 plates 0.5 um apart must
+# fail, and narrow Metal3 lines 0.3 um apart must not; all must pass 1.0 um apart
 check-wide-metal-space-bad:
 	rm -rf $(CHECKS_BUILD)/wide_metal_space_bad
 	mkdir -p $(CHECKS_BUILD)/wide_metal_space_bad
@@ -166,6 +167,10 @@ check-wide-metal-space-bad:
 	WIDE_BUILD=$(CHECKS_BUILD)/wide_metal_space_bad/gap WIDE_GDS=$(CHECKS_BUILD)/wide_metal_space_bad/gap.gds \
 	  WIDE_TOP=wide_metal_gap scripts/expect_fail.sh check-wide-metal-space-bad \
 	  "FAIL wide_metal_space: M5\.f 1 gaps" $(CHECKS_BUILD)/wide_metal_space_bad/gap.log scripts/check_wide_metal_space.sh
+	grep -q "^FAIL wide_metal_space: M1\.f 1 gaps" $(CHECKS_BUILD)/wide_metal_space_bad/gap.log \
+	  || { echo "FAIL check-wide-metal-space-bad: the Metal1 plates 0.5 um apart were not found"; exit 1; }
+	grep -q "^PASS wide_metal_space: M3\.f no gap" $(CHECKS_BUILD)/wide_metal_space_bad/gap.log \
+	  || { echo "FAIL check-wide-metal-space-bad: the narrow Metal3 lines were taken for wide ones"; exit 1; }
 	WIDE_BUILD=$(CHECKS_BUILD)/wide_metal_space_bad/clear WIDE_GDS=$(CHECKS_BUILD)/wide_metal_space_bad/clear.gds \
 	  WIDE_TOP=wide_metal_gap scripts/check_wide_metal_space.sh > $(CHECKS_BUILD)/wide_metal_space_bad/clear.log 2>&1 \
 	  || { tail -3 $(CHECKS_BUILD)/wide_metal_space_bad/clear.log; \
