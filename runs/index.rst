@@ -601,8 +601,34 @@ area without the macros (1,128,218 um2).
      - 0 (sign-off)
      - 858,710 with tree, repair, decap and diodes
      - r36_release.rst
+   * - R37
+     - 56fb1db (the flow inputs of R36)
+     - `make signoff THREADS=7` from an empty folder in a clean clone,
+       stopped in its sign-off once the GDS was written; used only for
+       check-wide-metal-space, which finds one Metal5 gap of 0.495 um beside
+       two lines wider than 10 um at (1917.41, 1410.47)
+     -
+     -
+     -
+     -
+     -
+     -
+     - r38_release.rst
+   * - R38
+     - aa0a90a (a strap's Metal5 jumper keeps 1 um from a lane break's)
+     - `make signoff THREADS=7` from an empty folder in a clean clone:
+       SIGNOFF PASS, 29 checks; every project check passes, the wide-metal
+       space check of the final GDS among them; one repair round changed
+       anything
+     - +0.0822 before repair, +0.1788 final (sign-off, func slow)
+     - 0
+     - +0.0386 at fast, passes in both modes
+     - 0
+     - 0 (sign-off)
+     - 858,710 with tree, repair, decap and diodes
+     - r38_release.rst
 
-signoff.csv holds the figures that `signoff run --record` wrote for run R36.
+signoff.csv holds the figures that `signoff run --record` wrote for run R38.
 r5_clock_tree.txt is the clock-tree report that flow/scripts/cts.tcl writes
 after the tree is built (placement estimates), copied from R5's build folder;
 r7_clock_tree.txt is flow/scripts/clock_report.tcl (since replaced by
@@ -630,7 +656,7 @@ capacitance misses before the first repair round of R20 and R22 by cause
 (scripts/electrical_causes.tcl), and r20_rc_calibration.txt the fit of the
 flow's wire values to R20's extraction (scripts/rc_calibrate.tcl and
 scripts/rc_fit.py).
-r30_checks.txt, r35_checks.txt and r36_checks.txt are excerpts of R30's, R35's
-and R36's sign-off and project checks.
+r30_checks.txt, r35_checks.txt, r36_checks.txt and r38_checks.txt are
+excerpts of R30's, R35's, R36's and R38's sign-off and project checks.
 The layout pictures come from flow/scripts/layout_image.py at the end of the
 GDS stage.

@@ -7,11 +7,11 @@ cleobury_rla,core_area_um2,3.07237e+06
 cleobury_rla,die_area_um2,3.2301e+06
 cleobury_rla,excepted_endpoints,3058
 cleobury_rla,exceptions,15
-cleobury_rla,hold_slack_ns,0.038564
+cleobury_rla,hold_slack_ns,0.038566
 cleobury_rla,max_delays_ns,8.474
 cleobury_rla,period_ns,8.474
-cleobury_rla,power_mw,63.9119
-cleobury_rla,setup_slack_ns,0.17894
+cleobury_rla,power_mw,63.9113
+cleobury_rla,setup_slack_ns,0.178838
 cleobury_rla,synth_cells,46020
 cleobury_rla,timed_endpoints,37976
-cleobury_rla,wire_length_um,2.68705e+06
+cleobury_rla,wire_length_um,2.68704e+06
