@@ -102,6 +102,9 @@ Every figure is that of R36 or within rounding of it, except where listed:
 - Strict antenna check: passes with no net between 200 and 220 (R36 listed
   one at 200.9).
 - Wide-metal space: passes on Metal1 to Metal5 (260 s at 2 threads).
+- Release: `signoff run --release` on R38's database at the record commit
+  07241d9 ends SIGNOFF PASS with 30 checks, record among them (18 of 18
+  items).
 
 Open
 ----

@@ -43,8 +43,10 @@ selection checks, the scan shift through all eight chains, electromigration
 and drop, the TopMetal2 check, the strict antenna check and the wide-metal
 space check of the final GDS, the clock check, the read-back of the hand-off
 views and the port wires. `signoff run --release` on R38's database at the
-record commit ends **SIGNOFF PASS** with 30 checks passing, record among
-them. signoff/pending is empty.
+record commit 07241d9 ends **SIGNOFF PASS** with 30 checks passing, record
+among them (18 of 18 items). signoff/pending is empty. CI (`.ci/run` on a
+clean clone with an empty HOME) ends with 17 steps passed and none failed at
+07241d9.
 
 What changed since release 1.5 (run R36):
 - Release 1.5's GDS had two Metal5 shapes wider than 10 um 0.495 um apart
@@ -114,7 +116,7 @@ a share of the LEF limit itself.
 | Link resets | the other domain's reset reaches a running domain only on its clock edges (interface specification, section Resets) | passes: check-link-reset, 240 resets at random points of both clocks | R38 RTL |
 | Result packets cut by a core reset | shorter than the header's length, ended by the abort word and tlast (interface specification, section Resets) | passes: check-cut-packet, 323 core resets, 133 cut packets, none of full length | R38 RTL |
 | Ramp selection for the transform | at least 11 complete ramps since the last selected one, engine free (interface specification, section Spectrum engine) | passes: check-spectrum-select, 37 ramps, ramps 0, 12, 24 and 36 selected with the engine free from the 7th and the 10th ramp after a selection | R38 RTL |
-| Release | `signoff run --release` passes | SIGNOFF PASS, 30 checks, record among them (18 of 18 items, each recorded figure measured again), at the record commit da6d558 | R38 |
+| Release | `signoff run --release` passes | SIGNOFF PASS, 30 checks, record among them (18 of 18 items, each recorded figure measured again), at the record commit 07241d9 | R38 |
 | Repeatable runs | two runs of one commit give the same figures | R33 and R34 (067afee) gave identical databases from synthesis to 6_final.odb; R38 is one run | R33, R34, R38 |
 
 Open, each with its best figure and cause:
